@@ -1,0 +1,750 @@
+Lathe-GSU specification
+=======================
+
+Lathe-GSU is the gradient scatter and Adam update engine of an on-device
+radiance-field training chip. One engine holds 8,192 hash-grid entries in eight
+banks of 1,024. Each entry has two FP32 parameters (p0, p1), their BF16 first
+moments (m0, m1) and second moments (v0, v1), two FP32 gradient accumulators
+(a0, a1) and a dirty flag. Eight request lanes on the west edge look entries up
+or add gradients into them. Lookups return two BF16 features on eight lanes at
+the east edge. A sweep applies one Adam step to every dirty entry. Software
+reaches the engine through a register ring on the north edge. The chip carries
+four engines.
+
+The design has two levels. ``lathe_gsu`` is the top and holds the lane inputs,
+the crossbar and arbiters, the distribution and return registers, the return
+collector, the command sequencer and the ring station. ``lathe_bank`` is a
+hardened partition, placed eight times as ``u_bank0`` to ``u_bank7``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 820 MHz (1219.5 ps); 850 MHz (1176.4 ps) after the timing ECO
+   * - ring clock ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - signoff corner
+     - SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - clock uncertainty
+     - setup 3% of the period, hold 8 ps
+   * - modes
+     - ``func``; ``shift`` (full scan at 100 MHz on both clocks)
+   * - lookups
+     - 8 per cycle without bank conflicts
+   * - accumulates
+     - 8 per 2 cycles without bank conflicts
+   * - sweep
+     - 1 dirty entry per 2 cycles per bank and Adam lane
+   * - lookup latency, west pins to east pins
+     - at most 11 cycles, equal for every bank
+   * - SLVT share
+     - at most 32% of the cells of each level
+   * - bank utilization
+     - 54%; channels between banks at most 12 um
+   * - routing layers
+     - bank M1 to M6, top M1 to M7
+   * - static IR drop
+     - 3% per rail, shared as 1.5% in the bank and 1.5% in the top
+
+Ports
+-----
+
+.. list-table:: lathe_gsu
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - edge
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - 1 each
+     - in
+     -
+     - north
+   * - ``req_valid``
+     - 8
+     - in
+     - clk
+     - west
+   * - ``req_data``
+     - 368
+     - in
+     - clk
+     - west
+   * - ``req_ready``
+     - 8
+     - out
+     - clk
+     - west
+   * - ``feat_valid``
+     - 8
+     - out
+     - clk
+     - east
+   * - ``feat_data``
+     - 256
+     - out
+     - clk
+     - east
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_id``
+     - 1, 46, 2
+     - in
+     - ring_clk
+     - north
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_out_ready``
+     - 1, 46, 1
+     - out
+     - ring_clk
+     - north
+   * - ``scan_en``, ``scan_in``
+     - 1, 9
+     - in
+     -
+     - south
+   * - ``scan_out``
+     - 9
+     - out
+     -
+     - south
+
+.. list-table:: lathe_bank
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+   * - ``clk``, ``rst_n``
+     - 1 each
+     - in
+     - west (middle)
+   * - ``req_valid``, ``req_opcode``, ``req_entry``, ``req_grad``, ``req_lane``
+     - 1, 1, 10, 32, 3
+     - in
+     - west
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_addr``, ``cmd_data``
+     - 1, 2, 4, 32
+     - in
+     - west
+   * - ``sts_busy``, ``sts_data``
+     - 1, 32
+     - out
+     - west
+   * - ``rsp_valid``, ``rsp_lane``, ``rsp_feature``
+     - 1, 3, 32
+     - out
+     - east
+   * - ``scan_en``, ``scan_in``
+     - 1, 2
+     - in
+     - south
+   * - ``scan_out``
+     - 2
+     - out
+     - south
+
+``req_grad`` holds g0 [15:0] and g1 [31:16], ``rsp_feature`` f0 [15:0] and
+f1 [31:16]. Every bank port is registered inside the bank: inputs are taken by
+the bank input register, outputs leave from the bank's own registers.
+``req_valid`` is high for one cycle for each request; the top never sends a
+bank a request and a command in the same cycle, since they never overlap.
+
+Number formats
+--------------
+
+FP32 is IEEE 754 binary32. BF16 is the upper half of a binary32 word: sign,
+8-bit exponent and 7-bit fraction. An entry index has 13 bits. Bits [2:0] select
+the bank and bits [12:3] the entry within it (the bank entry). Bits [9:8] of the
+bank entry select one of the four SRAM pairs of the bank and bits [7:0] the word
+in it.
+
+Arithmetic
+----------
+
+The arithmetic is fixed bit for bit. The reference model and the RTL must give
+the same bits for every input, NaN payloads included.
+
+Common rules
+~~~~~~~~~~~~
+
+- Subnormal inputs are read as zero of the same sign.
+- A result is first rounded to nearest, ties to even, at the precision of its
+  format with an unbounded exponent. A rounded magnitude of 2^128 or more gives
+  infinity of the result's sign. A rounded magnitude below 2^-126 gives zero of
+  the result's sign. No operation returns a subnormal.
+- Any NaN input gives the canonical NaN, 0x7FC00000 in FP32 and 0x7FC0 in BF16.
+  So do infinity minus infinity, zero times infinity and the square root of a
+  negative number other than -0.
+- An exact zero sum is +0, except that (-0) + (-0) is -0.
+- A product's sign is the exclusive OR of the operands' signs, also for zero and
+  infinite products.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - definition
+   * - ``widen(h)``
+     - the FP32 word ``h << 16`` for a BF16 word ``h``; exact
+   * - ``bf16(x)``
+     - FP32 ``x`` rounded to BF16 by the common rules. A subnormal ``x`` gives
+       zero of its sign, a NaN gives 0x7FC0.
+   * - ``add(x, y)``
+     - FP32 sum, rounded once
+   * - ``mul(x, y)``
+     - FP32 product, rounded once
+   * - ``sqrt16(h)``
+     - square root of a BF16 word, rounded to BF16 (see below)
+   * - ``recip16(h)``
+     - reciprocal of a BF16 word, rounded to BF16 (see below)
+
+``sqrt16(h)``: +0 and -0 give +0, +infinity gives +infinity, a negative
+non-zero or NaN input gives 0x7FC0. For a normal ``h`` with unbiased exponent
+``e`` and significand ``1.f`` (seven fraction bits) the result is
+``2^(e/2) * sqrt(1.f)`` for even ``e`` and ``2^((e-1)/2) * sqrt(2 * 1.f)`` for odd
+``e``, rounded to seven fraction bits to nearest. The rounded significand never
+reaches 2, and no tie occurs, so the result is a table of 256 seven-bit
+fractions indexed by the parity of ``e`` and ``f``. The table is generated by
+the reference model with exact integer square roots and is part of this
+specification through that generator.
+
+``recip16(h)``: +0 and -0 give infinity of the same sign, an infinity gives zero
+of the same sign, NaN gives 0x7FC0. For a normal ``h`` with exponent ``e`` and
+significand ``1.f`` the result is ``2^-e`` for ``f = 0`` and otherwise
+``2^(-e-1) * (2 / 1.f)`` with ``2 / 1.f`` rounded to seven fraction bits to
+nearest (it stays below 2 and has no tie). The result then follows the common
+rules, so an exponent below -126 gives zero. The fractions form a table of 128
+entries.
+
+Lookup
+~~~~~~
+
+A lookup of entry ``i`` returns ``f0 = bf16(p0)`` and ``f1 = bf16(p1)``.
+
+Accumulate
+~~~~~~~~~~
+
+An accumulate of entry ``i`` with BF16 gradients ``g0`` and ``g1`` sets
+``ak = add(ak, widen(gk))`` for ``k`` in 0 and 1, where ``ak`` is read as +0
+while the entry's dirty flag is clear, and sets the dirty flag.
+
+Adam step
+~~~~~~~~~
+
+The per-step constants are ``lr`` and ``eps`` in FP32 and ``b1``, ``c1``,
+``b2`` and ``c2`` in BF16. Software writes ``c1 = 1 - b1`` and ``c2 = 1 - b2``
+and folds the bias correction into ``lr``. For each parameter ``k`` of a dirty
+entry, with ``g = ak``, ``m = mk``, ``v = vk`` and ``p = pk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+     - format
+   * - 1
+     - ``gb = bf16(g)``
+     - BF16
+   * - 2
+     - ``m' = bf16(add(mul(widen(b1), widen(m)), mul(widen(c1), widen(gb))))``
+     - BF16
+   * - 3
+     - ``q2 = mul(widen(gb), widen(gb))``
+     - FP32, exact apart from range
+   * - 4
+     - ``v' = bf16(add(mul(widen(b2), widen(v)), mul(widen(c2), q2)))``
+     - BF16
+   * - 5
+     - ``s = sqrt16(v')``
+     - BF16
+   * - 6
+     - ``d = add(widen(s), eps)``
+     - FP32
+   * - 7
+     - ``r = recip16(bf16(d))``
+     - BF16
+   * - 8
+     - ``u = mul(widen(m'), widen(r))``
+     - FP32, exact apart from range
+   * - 9
+     - ``t = mul(lr, u)``
+     - FP32
+   * - 10
+     - ``p' = add(p, t ^ 0x80000000)``
+     - FP32
+
+``p'``, ``m'`` and ``v'`` are written back, and the dirty flag is cleared. The
+accumulators are not written: a clear flag reads as zero accumulators. Every
+product in steps 2, 3, 4 and 8 has at most 24 significant bits, so only range
+limits round it. Step 9 is a 24 by 16 bit product (``u`` has at most 16
+significant bits) and is rounded once.
+
+Entry storage
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - per bank
+     - word layout
+   * - ``fakeram_256x128``, parameter SRAM
+     - 4
+     - p0 [31:0], p1 [63:32], m0 [79:64], m1 [95:80], v0 [111:96], v1 [127:112]
+   * - ``fakeram_256x64``, accumulator SRAM
+     - 4
+     - a0 [31:0], a1 [63:32]
+
+SRAM pair ``k`` (bank entry bits [9:8]) holds bank entries ``256k`` to
+``256k + 255``. The 1,024 dirty flags are flip-flops. A core reset clears every
+flag. The SRAM contents have no reset.
+
+Request lanes
+-------------
+
+Lane ``n`` of ``req_data`` is bits [46n+45:46n]: index [12:0], opcode [13]
+(0 lookup, 1 accumulate), g0 [29:14] and g1 [45:30]. A transfer takes place at a
+rising edge of ``clk`` at which ``req_valid[n]`` and ``req_ready[n]`` are both
+high. ``req_ready`` is driven from a register.
+
+Each lane has a two-entry skid buffer. Its head is the oldest request in it.
+Requests of one lane are granted strictly in order.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+The core has a phase register that is 0 in the first cycle after the core reset
+and toggles in every cycle. A cycle with phase 0 is even. A bank grants at most
+one request at each edge. A lookup head can be granted at any edge, an
+accumulate head only at the edge that ends an even cycle.
+
+Each bank arbiter keeps two round-robin pointers, one for even and one for odd
+cycles, both 0 after reset. In a cycle of parity ``x`` the candidates are the
+lane heads that address the bank and may be granted in that cycle. The
+candidate with the lowest lane number at or above pointer ``x``, else the lowest
+lane number, is granted, and pointer ``x`` becomes the granted lane plus one,
+modulo 8. The other pointer does not move. An eligible head therefore waits at
+most eight edges of its parity.
+
+A lane head is granted by one bank only, since it addresses one bank.
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+The lookup pipeline has the stages below. Edge 0 is the edge that accepts the
+request at the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - lane skid buffer
+   * - 1
+     - bank arbitration and crossbar register (the grant edge when granted at once)
+   * - 2, 3
+     - request distribution registers
+   * - 4
+     - bank input register
+   * - 5
+     - SRAM read
+   * - 6
+     - read mux, BF16 rounding, bank response register
+   * - 7, 8
+     - return registers
+   * - 9
+     - return collector, ``feat`` output register
+
+The latency ``L`` of a lookup is the number of edges from its acceptance to the
+edge that drives its ``feat_valid`` high, and is ``8 + G``, where ``G`` is the
+number of edges from acceptance to the grant. A lookup granted at the first
+edge after acceptance has ``L = 9``. Every edge spent in the skid buffer adds
+one, whatever keeps it there.
+
+The response to a lookup of lane ``n`` appears on east lane ``n`` with
+``feat_valid[n]`` high for one cycle. Lane ``n`` of ``feat_data`` is bits
+[32n+31:32n] with f0 [15:0] and f1 [31:16]. Responses of one lane keep the
+order of its requests, and responses of different lanes never meet, since each
+lane has at most one grant per edge and all banks have the same latency.
+
+Accumulate pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Inside the bank, with edge ``B`` the bank input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - B + 1
+     - accumulator SRAM read, dirty flag read
+   * - B + 2
+     - first adder stage; dirty flag set
+   * - B + 3
+     - second adder stage and result register
+   * - B + 4
+     - accumulator SRAM write
+
+The result register is forwarded into the first adder stage of the next
+accumulate of the same entry, which reads at B + 3, two edges later. An
+accumulate of the same entry four or more edges later reads the SRAM. Because
+accumulates are granted only at edges that end even cycles, every accumulator
+write falls at an edge of the other parity than every accumulator read, and
+same-entry accumulates are at least two edges apart.
+
+Order
+~~~~~
+
+Requests of one lane are applied in order. Accumulates of different lanes to one
+entry may be applied in any order, whatever edges accepted them, and the result
+is the sum in one of those orders. Lookups and accumulates of one entry are
+independent, since they touch different SRAMs. Lookups and accumulates never
+overlap a command.
+
+Sweep
+-----
+
+A sweep applies the Adam step to every dirty entry of every bank. In each bank,
+each Adam lane scans its dirty flags 32 a cycle to skip clean entries, reads the
+parameter and accumulator SRAMs of one dirty entry at one edge, and writes the
+parameter SRAM ``W`` edges later, with ``W`` odd, so that a write and a read of
+one SRAM never share an edge. A lane retires one entry every two cycles while
+dirty entries remain. With ``ADAM_LANES = 2``, lane 0 serves SRAM pairs 0 and 2
+and lane 1 pairs 1 and 3. Entries are swept in increasing order of bank entry
+within a lane.
+
+The sweep rate is measured at the slowest bank as ``100 x (N - 1)`` over the
+number of cycles from its first to its ``N``-th parameter write.
+
+Commands
+--------
+
+Sweeps and single-entry reads and writes are commands. A command is written into
+the ring's command register. The core then closes the west lanes (``req_ready``
+low), waits until the skid buffers are empty and then for the drain time of
+``DRAIN_CYCLES = 16`` edges, in which the last granted request retires and its
+write-back completes, runs the command, and reopens the lanes. Lookups and
+accumulates never overlap a command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - operands
+     - effect
+   * - 1
+     - sweep
+     - lr, eps, b1/c1, b2/c2
+     - Adam step on every dirty entry of every bank
+   * - 2
+     - entry read
+     - index
+     - copies the entry's words into RDATA0 to RDATA6
+   * - 3
+     - entry write
+     - index, WDATA0 to WDATA6
+     - writes every word of the entry, the dirty flag included
+
+An entry access reads or writes all of p0, p1, m0, m1, v0, v1, a0, a1 and the
+flag, packed in seven words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - p0
+   * - 1
+     - p1
+   * - 2
+     - m1 [31:16], m0 [15:0]
+   * - 3
+     - v1 [31:16], v0 [15:0]
+   * - 4
+     - a0
+   * - 5
+     - a1
+   * - 6
+     - dirty flag [0], zeros above
+
+An entry read of an entry whose flag is clear returns zero in words 4 and 5. An
+entry write stores words 4 and 5 in the accumulator SRAM whatever the flag; a
+clear flag then still reads as zero accumulators.
+
+Bank command port
+~~~~~~~~~~~~~~~~~
+
+The command sequencer drives every bank through its ``cmd`` port, registered
+in the bank, and reads its ``sts`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cmd_op
+     - name
+     - effect in the bank
+   * - 0
+     - write
+     - word register ``cmd_addr`` takes ``cmd_data``
+   * - 1
+     - read
+     - ``sts_data`` shows word register ``cmd_addr`` from the edge after the
+       bank input register takes the command, until the next read
+   * - 2
+     - sweep
+     - runs the sweep with the constants in word registers 0 to 3
+   * - 3
+     - entry
+     - ``cmd_data[10]`` 1 writes word registers 4 to 10 into bank entry
+       ``cmd_data[9:0]``, 0 reads that entry into them
+
+Word registers: 0 lr, 1 eps, 2 b1 [15:0] and c1 [31:16], 3 b2 [15:0] and
+c2 [31:16], 4 to 10 the entry words 0 to 6. ``sts_busy`` is driven from a
+register. It rises at the edge after the bank input register takes a sweep or
+entry command, and falls at the edge after the command's last SRAM write or
+read. The bank ignores a command that arrives while ``sts_busy`` is high.
+
+The sequencer sends one command word a cycle. For a sweep it writes the four
+constants to every bank, sends the sweep to every bank, and waits until every
+``sts_busy`` has been seen high and then low. For an entry read it sends the
+entry command to the bank of index bits [2:0], waits for its ``sts_busy`` to
+rise and fall, then reads word registers 4 to 10. For an entry write it writes
+word registers 4 to 10 of that bank, then sends the entry command and waits for
+``sts_busy`` to rise and fall.
+
+Register ring
+-------------
+
+A ring frame has 46 bits: kind [45:44] (0 read request, 1 write request, 2 read
+response, 3 write response), engine [43:42], word address [41:32] and
+data [31:0]. A frame transfers at a rising edge of ``ring_clk`` at which
+``ring_in_valid`` and ``ring_out_ready`` are both high. ``ring_out_ready`` is
+driven from a register and is low whenever the station is in reset.
+
+The station takes every transferred frame into its input register and drives
+it, or its response, on ``ring_out_data`` with ``ring_out_valid`` high one edge
+later, so every frame passes in two edges. A request frame whose engine field
+equals ``ring_id`` is turned into its response: the kind becomes the response
+kind, and the data becomes the register's content, for a write the content after
+the write. Every other frame passes unchanged. ``ring_out`` has no ready of its
+own: every engine on one ring must share ``ring_clk`` and ``ring_rst_n``, so
+the next station leaves reset no later than this one.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are in the ring domain and reset to zero with the ring reset.
+Addresses not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - read
+     - 0x4C470001
+   * - 0x001
+     - COMMAND
+     - read, write
+     - [1:0] code of the last accepted command, [31] 1 if the last write to
+       this register was accepted
+   * - 0x002
+     - STATUS
+     - read
+     - [0] busy, [1] done, [2] aborted, [3] core in reset, [4] ready
+   * - 0x004
+     - LR
+     - read, write
+     - lr, FP32
+   * - 0x005
+     - EPS
+     - read, write
+     - eps, FP32
+   * - 0x006
+     - BETA1
+     - read, write
+     - b1 [15:0], c1 [31:16]
+   * - 0x007
+     - BETA2
+     - read, write
+     - b2 [15:0], c2 [31:16]
+   * - 0x008
+     - INDEX
+     - read, write
+     - entry index [12:0]
+   * - 0x010 to 0x016
+     - WDATA0 to WDATA6
+     - read, write
+     - entry words for an entry write
+   * - 0x018 to 0x01E
+     - RDATA0 to RDATA6
+     - read
+     - entry words of the last completed entry read
+
+A write to a read-only register changes nothing and returns its content.
+
+Command acceptance
+~~~~~~~~~~~~~~~~~~
+
+A write of code 1, 2 or 3 to COMMAND is accepted when STATUS.ready is 1 at the
+edge that applies the write. STATUS.ready is 1 when no command is in progress,
+the synchronized core busy and acknowledge are both low, and the core is not in
+reset. An accepted write sets COMMAND to the code with bit 31 set, raises the
+request, copies LR, EPS, BETA1, BETA2, INDEX and WDATA0 to WDATA6 into the held
+operand set at the same edge, sets STATUS.busy and clears done and aborted. A
+refused write, and a write of code 0, leaves the code, clears bit 31 and raises
+nothing. The write response carries COMMAND after the write, so software sees
+from bit 31 whether its command was taken. Operand registers can be written at
+any time; a write during a command changes the register and not the held set.
+
+STATUS.done is set, and busy cleared, when the command's acknowledge is seen.
+STATUS.aborted is set, and busy cleared, when the core is seen in reset while
+the request is high.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Commands cross from ring to core by a four-phase request and acknowledge. Every
+single-bit crossing passes a two-flop synchronizer. The held operand set and
+the returned entry words have no reset and are stable whenever the other domain
+samples them.
+
+1. The ring raises ``request`` with the held set, when the command is accepted.
+2. The core acts on a synchronized ``request`` only if it has seen it low since
+   its own reset ended. It then captures the held set, sets ``busy`` and runs
+   the command.
+3. At the end the core writes the returned entry words, raises ``ack`` and
+   clears ``busy`` at the same edge.
+4. The ring sees ``ack`` high, copies the returned words into RDATA0 to RDATA6
+   for an entry read, sets STATUS.done and lowers ``request``.
+5. The core sees ``request`` low and lowers ``ack``.
+6. The ring accepts a new command once it sees ``ack`` and ``busy`` low.
+
+The core's reset state (``core_in_reset``, high while the core domain's
+distributed reset is active) also crosses to the ring through a synchronizer.
+If the ring sees it high while ``request`` is high, it lowers ``request`` and
+sets STATUS.aborted. The ring's synchronizers for ``ack``, ``busy`` and
+``core_in_reset`` have no reset, so after a ring reset the ring sees the core's
+real state before it can accept a command.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - clk
+     - 1219.5 ps (820 MHz), 1176.4 ps after the ECO
+     - 10 ns
+   * - ring_clk
+     - 10 ns
+     - 10 ns
+
+The clocks are asynchronous. Every register has a synchronous reset or none.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
+active low. Each passes a three-flop synchronizer in its own domain and is then
+distributed from a register. The banks take the core reset from one more
+register in the top and register it once more at their own port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - derived from
+   * - ``rst_n``
+     - 64 core cycles
+     - 3 synchronizer edges, 3 distribution edges to the bank logic, and the
+       ring's reset latency of 6 ring cycles (60 ns, 49.2 core cycles) plus 2
+       core edges of request synchronizer, so that with both resets together
+       the request is known low before the core leaves reset; the ring sees
+       ``core_in_reset`` high for at least 62 core cycles, more than two ring
+       cycles
+   * - ``ring_rst_n``
+     - 8 ring cycles
+     - 3 synchronizer edges, 1 distribution edge, and 2 edges of the ring's
+       ``ack``, ``busy`` and ``core_in_reset`` synchronizers, rounded up
+
+The ring's reset latency, from ``ring_rst_n`` low at a ring edge to every ring
+register in reset, is at most 6 ring edges.
+
+A core reset alone lowers ``req_ready`` and ``feat_valid``, empties the skid
+buffers and pipelines, clears every dirty flag, returns the phase and the
+arbiter pointers to 0, and ends a command in progress, which the ring shows as
+aborted. Its effect on SRAM contents may be partial. Ring registers keep their
+values. A ring reset alone lowers ``ring_out_valid`` and ``ring_out_ready``,
+drops frames in flight and resets the ring registers. A command already in the
+core runs to its end, and the ring accepts no new command before it sees the
+core's ``busy`` and ``ack`` low.
+
+Reset timing at the pins, with edge ``N`` the first ``clk`` edge that samples
+``rst_n`` low and edge ``M`` the first that samples it high again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - edges
+   * - synchronizer output low
+     - after ``N + 2`` to after ``M + 2``
+   * - ``req_ready`` low
+     - after ``N + 3`` to after ``M + 3``; no transfer at edges ``N + 4`` to ``M + 3``
+   * - lane logic, arbiters, collector and sequencer in reset
+     - at edges ``N + 4`` to ``M + 3``
+   * - ``feat_valid`` low
+     - after ``N + 4`` to after ``M + 3`` at least
+   * - bank logic in reset
+     - at edges ``N + 6`` to ``M + 5``
+   * - first transfer accepted
+     - at edge ``M + 4``, if ``req_valid`` is high
+
+A request accepted at edge ``N + 3`` is taken by lane logic that is not yet in
+reset and is then dropped by the reset. The ring domain follows the same table
+with ``ring_clk``, ``ring_rst_n``, ``ring_out_ready`` in place of
+``req_ready`` and ``ring_out_valid`` in place of ``feat_valid``; it has no
+bank stage.
+
+No port accepts a transfer while the logic behind it is in reset. The
+``req_ready`` registers take the reset from the synchronizer's last flop, one
+edge ahead of the lane logic, and ``ring_out_ready`` likewise in the ring
+domain. The banks leave reset two edges after the lane logic, and a request
+accepted in the first cycle after ``req_ready`` rises reaches a bank four edges
+after acceptance.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. A bank has two chains, ``scan_in[1:0]`` to
+``scan_out[1:0]``. The top has nine: chain ``i`` for ``i`` of 0 to 7 runs from
+``scan_in[i]`` through both chains of bank ``i`` and a share of the top's core
+registers to ``scan_out[i]``; chain 8 holds the ring domain. In shift mode
+``scan_en`` is 1 and both clocks run at 10 ns. Every clock-gate enable is forced
+on while its domain's reset is active, and its test enable is ``scan_en``. The
+SRAM wrappers hold chip enable and write enable low during reset and while
+``scan_en`` is high.
+
+Sizing
+------
+
+``ADAM_LANES`` (1 or 2) sets the Adam lanes of each bank. It is chosen at the
+first synthesis to bring the engine nearest 209,000 cells.

@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.8
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.2195
+uncertainty_ns = [0.008, 0.0366]
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
