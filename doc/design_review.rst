@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work
+started, and again later from the requirements and the plan alone. Each
+finding below has a failing case worked by hand, the fix that the
+specification now carries, and the test or run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``). A finding whose covering run has not
+yet been made says so in the last column.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - O1
+     - An accumulate head on one bank is eligible only in even cycles. Two
+       other lanes send lookups to that bank every cycle, and a single
+       round-robin pointer alternates between them for ever.
+     - serious
+     - Each bank arbiter keeps one pointer for even and one for odd cycles
+       (specification, section Bank arbitration).
+     - ``+test=starve``: accumulate head against two lookup streams, granted
+       within 16 cycles. Liveness property in the accumulate pipeline model.
+   * - O2
+     - Four lookups to one bank accepted together finish at latencies 9 to 12,
+       and a lookup behind an accumulate held to an even cycle takes 10 on an
+       idle bank.
+     - serious
+     - Latency is defined as 8 plus the edges from acceptance to grant; the
+       latency figures count only lookups granted at the first edge.
+     - ``+test=workload`` prints the latency figures; the random runs check
+       every lookup against the rule.
+   * - O3
+     - The kit's SRAM model ORs each write into the stored word, so an
+       accumulate after a sweep stores a wrong sum and the next sweep writes
+       NaN.
+     - serious
+     - Every simulation uses the project's own overwrite models of both
+       macros, under the macros' names.
+     - ``+test=sweep_twice`` with the values of the reference model; gate-level
+       runs use the same models.
+   * - O4
+     - An accumulate of lane 0 held to an even cycle loses to a later
+       accumulate of lane 1 to the same entry; the sums 2^24 + 1 - 2^24 in two
+       orders are 0 and 1.
+     - serious
+     - Accumulates of different lanes to one entry may be applied in any
+       order; one lane's keep their order (specification, section Order).
+     - The random runs check collisions against every permitted order,
+       including that case.
+   * - O5
+     - If the sweep's read-to-write distance counted stages as the accumulate
+       path does, a write could share an edge with a read of the same SRAM.
+     - minor
+     - The read-to-write distance ``W`` in edges is odd.
+     - Assertion in the bank: no SRAM sees a read and a write at one edge.
+   * - O6
+     - A ring write of a0 to a clean entry reads back as zero and is lost at
+       the next accumulate.
+     - minor
+     - The dirty flag is an entry word; a clear flag reads as zero
+       accumulators.
+     - ``+test=ring`` entry access cases.
+   * - O7
+     - A write to lr during a sweep is dropped but answered as a success.
+     - minor
+     - Operands are always writable and are copied into a held set when a
+       command is accepted.
+     - ``+test=ring``, with L3.
+   * - O8
+     - A rate measured over a whole sweep reads 49.5 per 100 cycles because of
+       pipeline fill.
+     - minor
+     - Rates are measured in steady state; the sweep rate over the first to
+       the N-th parameter write.
+     - ``+test=workload`` figures against the locked goals.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - A ring reset during a long sweep drops the request while the core
+       sweeps on; the next entry read is then completed by the sweep's late
+       acknowledge and never runs.
+     - serious
+     - The core's busy bit crosses to the ring; the ring accepts no command
+       while busy, the acknowledge or the core's reset is seen high.
+     - ``+test=ring_reset``: ring reset in each ring cycle of a sweep, then an
+       entry read. Handshake model.
+   * - L2
+     - With both resets together at minimum length, the core leaves reset
+       before the ring has cleared its request flop and runs a command from
+       unknown operands.
+     - serious
+     - ``rst_n`` lasts at least 64 core cycles, which covers the ring's reset
+       latency; the core acts only on a request seen low since its reset
+       ended.
+     - ``+test=reset_min`` from a random start; four-state simulation with
+       both resets together.
+   * - L3
+     - An entry read holds the request for several ring cycles; a write of
+       the next index in that time is dropped but answered as taken.
+     - serious
+     - Operands pass through a held set; a refused COMMAND write is visible
+       in the response.
+     - ``+test=ring``: writes to every constant and to COMMAND during a
+       command, each response checked.
+   * - L4
+     - A core reset in the acknowledge phase clears ``ack`` after one cycle;
+       the ring sometimes catches it and the core later acknowledges the same
+       request again.
+     - serious
+     - A command that meets a core reset ends as aborted; each request gets
+       at most one acknowledge.
+     - ``+test=core_reset``: core reset in each cycle of a command and of its
+       acknowledge phase. Handshake model.
+   * - L5
+     - The lane logic took the distributed reset one edge after the ready
+       register, so a request could be accepted into a lane in reset.
+     - serious
+     - ``req_ready`` takes the reset from the synchronizer's last flop, one
+       edge ahead of the lane logic (specification, reset timing table).
+     - Bench assertion on every run: no transfer while a lane is in reset;
+       access in the first cycle after reset.
+   * - L6
+     - An ECO round may resize clock buffers or move SRAMs and still prove
+       equivalent.
+     - minor
+     - The clock network and SRAMs are dont_touch in every round; the ECO's
+       sign-off configuration freezes the clock tree, pins, outline and SRAM
+       placement.
+     - The ECO's sign-off configuration (not yet made).
+   * - L7
+     - A ring reset clears the operands with the request, and the core can
+       capture reset values during synchronizer lag.
+     - minor
+     - The held operand set has no reset.
+     - ``+test=reset_min`` over each cycle of a transfer.
+   * - R1
+     - A refused COMMAND write returned the register's content exactly as an
+       accepted one, so software could take the previous entry's words as
+       the new entry's.
+     - serious
+     - COMMAND bit 31 shows whether the last write was accepted; a command
+       is accepted only when its request can rise at once, and the operands
+       are copied at acceptance.
+     - ``+test=ring``: command written during a command reads back bit 31 = 0.
+   * - R2
+     - The ring input had no ready, so a frame sent in the first cycle after
+       a ring reset vanished without a response.
+     - serious
+     - ``ring_out_ready`` is low whenever the station is in reset and is
+       staged ahead of the station logic like ``req_ready``.
+     - ``+test=ring_reset``: a frame offered right after the ring reset ends.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - An Adam lane of full FP32 multipliers, square root and divider would
+       make the engine about 305,000 cells against 209,000.
+     - serious
+     - BF16 betas, square root and quotient from BF16 values by table, only
+       the final subtraction in full FP32.
+     - Cell count per unit at the first synthesis, in the runs record.
+   * - B2
+     - IR drop judged at TT reads about 20% below the drop at SS.
+     - serious
+     - Static IR is judged at SS, 0.63 V, 100 C.
+     - Sign-off ``ir`` at both levels (first full pass, not yet run).
+   * - B3
+     - A 20% SLVT ceiling and a 45 ps repair margin contradicted each other.
+     - minor
+     - The cap is 32% in both revisions.
+     - The SLVT share script (first full pass).
+   * - B4
+     - The sweep bound of 50 had no headroom over a whole sweep.
+     - minor
+     - As O8.
+     - As O8.
+   * - B5
+     - The 45 ps margin covered only paths inside each level.
+     - minor
+     - The margin applies to port-budget paths too.
+     - Placed timing reports at both levels.
+   * - B6
+     - A top tree that reaches the bank pins with its own registers clocks
+       the bank's port registers late at FF and costs thousands of hold
+       buffers.
+     - minor
+     - Bank insertion delay at most 200 ps at SS; the top's tree reaches each
+       bank pin earlier by the bank's insertion delay.
+     - Flat timing across the hierarchy (first full pass, not yet run).
