@@ -208,7 +208,9 @@ Operations
      - reciprocal of a BF16 word, rounded to BF16 (see below)
 
 ``sqrt16(h)``: +0 and -0 give +0, +infinity gives +infinity, a negative
-non-zero or NaN input gives 0x7FC0. For a normal ``h`` with unbiased exponent
+non-zero or NaN input gives 0x7FC0. A negative subnormal reads as -0 and so
+gives +0. The table index is the parity of the unbiased exponent and the
+fraction. For a normal ``h`` with unbiased exponent
 ``e`` and significand ``1.f`` (seven fraction bits) the result is
 ``2^(e/2) * sqrt(1.f)`` for even ``e`` and ``2^((e-1)/2) * sqrt(2 * 1.f)`` for odd
 ``e``, rounded to seven fraction bits to nearest. The rounded significand never
@@ -242,7 +244,9 @@ Adam step
 
 The per-step constants are ``lr`` and ``eps`` in FP32 and ``b1``, ``c1``,
 ``b2`` and ``c2`` in BF16. Software writes ``c1 = 1 - b1`` and ``c2 = 1 - b2``
-and folds the bias correction into ``lr``. For each parameter ``k`` of a dirty
+and folds the bias correction into ``lr``. Each of the four is rounded to BF16
+on its own, so the pair need not sum to one exactly. Note that 0.999 rounds to
+1.0 in BF16; the nearest value below one is 0x3F7F (0.99609375). For each parameter ``k`` of a dirty
 entry, with ``g = ak``, ``m = mk``, ``v = vk`` and ``p = pk``:
 
 .. list-table::
@@ -588,7 +592,7 @@ Addresses not listed read as zero and ignore writes.
    * - 0x008
      - INDEX
      - read, write
-     - entry index [12:0]
+     - entry index [12:0]; bits above read as zero
    * - 0x010 to 0x016
      - WDATA0 to WDATA6
      - read, write

@@ -1,0 +1,390 @@
+from math import isqrt
+
+FP32_NAN = 0x7FC00000
+BF16_NAN = 0x7FC0
+SIGN32 = 0x80000000
+
+ENTRIES = 8192
+ENTRY_WORDS = 7
+ID_VALUE = 0x4C470001
+
+SWEEP = 1
+ENTRY_READ = 2
+ENTRY_WRITE = 3
+
+
+# formats
+
+class Format:
+    def __init__(self, precision, sign_shift):
+        self.precision = precision
+        self.fraction_bits = precision - 1
+        self.sign_shift = sign_shift
+
+    def decode(self, word):
+        sign = (word >> self.sign_shift) & 1
+        exponent = (word >> self.fraction_bits) & 0xFF
+        fraction = word & ((1 << self.fraction_bits) - 1)
+        if exponent == 0xFF:
+            return ("nan" if fraction else "inf"), sign, 0, 0
+        if exponent == 0:
+            return "zero", sign, 0, 0
+        significand = (1 << self.fraction_bits) | fraction
+        return "normal", sign, significand, exponent - 127 - self.fraction_bits
+
+    def zero(self, sign):
+        return sign << self.sign_shift
+
+    def infinity(self, sign):
+        return (sign << self.sign_shift) | (0xFF << self.fraction_bits)
+
+    def round(self, sign, significand, exponent):
+        # value is significand * 2**exponent, rounded at full precision first
+        length = significand.bit_length()
+        shift = length - self.precision
+        if shift > 0:
+            kept = significand >> shift
+            rest = significand & ((1 << shift) - 1)
+            half = 1 << (shift - 1)
+            if rest > half or (rest == half and kept & 1):
+                kept += 1
+                if kept >> self.precision:
+                    kept >>= 1
+                    shift += 1
+        else:
+            kept = significand << -shift
+        biased = exponent + shift + self.fraction_bits + 127
+
+        if biased >= 0xFF:
+            return self.infinity(sign)
+        if biased < 1:
+            return self.zero(sign)
+        return (sign << self.sign_shift) | (biased << self.fraction_bits) | (kept & ((1 << self.fraction_bits) - 1))
+
+
+FP32 = Format(24, 31)
+BF16 = Format(8, 15)
+
+
+# operations
+
+def widen(h):
+    return (h & 0xFFFF) << 16
+
+
+def bf16(x):
+    kind, sign, significand, exponent = FP32.decode(x)
+    if kind == "nan":
+        return BF16_NAN
+    if kind == "inf":
+        return BF16.infinity(sign)
+    if kind == "zero":
+        return BF16.zero(sign)
+    return BF16.round(sign, significand, exponent)
+
+
+def add(x, y):
+    kind_x, sign_x, significand_x, exponent_x = FP32.decode(x)
+    kind_y, sign_y, significand_y, exponent_y = FP32.decode(y)
+    if "nan" in (kind_x, kind_y):
+        return FP32_NAN
+    if kind_x == "inf" and kind_y == "inf":
+        return FP32.infinity(sign_x) if sign_x == sign_y else FP32_NAN
+    if kind_x == "inf":
+        return FP32.infinity(sign_x)
+    if kind_y == "inf":
+        return FP32.infinity(sign_y)
+    if kind_x == "zero" and kind_y == "zero":
+        return FP32.zero(sign_x & sign_y)
+    if kind_x == "zero":
+        return FP32.round(sign_y, significand_y, exponent_y)
+    if kind_y == "zero":
+        return FP32.round(sign_x, significand_x, exponent_x)
+
+    exponent = min(exponent_x, exponent_y)
+    total = (-1) ** sign_x * (significand_x << (exponent_x - exponent))
+    total += (-1) ** sign_y * (significand_y << (exponent_y - exponent))
+    if total == 0:
+        return 0
+    return FP32.round(int(total < 0), abs(total), exponent)
+
+
+def mul(x, y):
+    kind_x, sign_x, significand_x, exponent_x = FP32.decode(x)
+    kind_y, sign_y, significand_y, exponent_y = FP32.decode(y)
+    sign = sign_x ^ sign_y
+    if "nan" in (kind_x, kind_y):
+        return FP32_NAN
+    if "inf" in (kind_x, kind_y):
+        return FP32_NAN if "zero" in (kind_x, kind_y) else FP32.infinity(sign)
+    if "zero" in (kind_x, kind_y):
+        return FP32.zero(sign)
+    return FP32.round(sign, significand_x * significand_y, exponent_x + exponent_y)
+
+
+# fraction tables
+
+def _sqrt_fraction(odd, fraction):
+    radicand = (128 + fraction) << (8 if odd else 7)
+    nearest = (isqrt(4 * radicand) + 1) >> 1
+    assert 128 <= nearest < 256
+    assert 4 * radicand != (2 * nearest - 1) ** 2
+    return nearest - 128
+
+
+def _recip_fraction(fraction):
+    if fraction == 0:
+        return 0
+    divisor = 128 + fraction
+    nearest = (2 * 32768 + divisor) // (2 * divisor)
+    assert 128 < nearest < 256
+    assert 2 * 32768 != (2 * nearest - 1) * divisor
+    return nearest - 128
+
+
+SQRT_TABLE = [_sqrt_fraction(index >> 7, index & 0x7F) for index in range(256)]
+RECIP_TABLE = [_recip_fraction(index) for index in range(128)]
+
+
+def sqrt16(h):
+    h &= 0xFFFF
+    sign = h >> 15
+    exponent = (h >> 7) & 0xFF
+    fraction = h & 0x7F
+    if exponent == 0xFF:
+        return BF16_NAN if fraction or sign else 0x7F80
+    if exponent == 0:
+        return 0x0000
+    if sign:
+        return BF16_NAN
+
+    unbiased = exponent - 127
+    root = SQRT_TABLE[((unbiased & 1) << 7) | fraction]
+    return (((unbiased >> 1) + 127) << 7) | root
+
+
+def recip16(h):
+    h &= 0xFFFF
+    sign = h >> 15
+    exponent = (h >> 7) & 0xFF
+    fraction = h & 0x7F
+    if exponent == 0xFF:
+        return BF16_NAN if fraction else BF16.zero(sign)
+    if exponent == 0:
+        return BF16.infinity(sign)
+
+    unbiased = exponent - 127
+    result = -unbiased if fraction == 0 else -unbiased - 1
+    if result + 127 < 1:
+        return BF16.zero(sign)
+    return (sign << 15) | ((result + 127) << 7) | RECIP_TABLE[fraction]
+
+
+# adam step
+
+def adam_param(p, m, v, g, lr, eps, b1, c1, b2, c2):
+    gb = bf16(g)
+    m_new = bf16(add(mul(widen(b1), widen(m)), mul(widen(c1), widen(gb))))
+    q2 = mul(widen(gb), widen(gb))
+    v_new = bf16(add(mul(widen(b2), widen(v)), mul(widen(c2), q2)))
+    s = sqrt16(v_new)
+    d = add(widen(s), eps)
+    r = recip16(bf16(d))
+    u = mul(widen(m_new), widen(r))
+    t = mul(lr, u)
+    p_new = add(p, t ^ SIGN32)
+    return p_new, m_new, v_new
+
+
+def split_param(word):
+    return [(word >> 0) & 0xFFFFFFFF, (word >> 32) & 0xFFFFFFFF,
+            (word >> 64) & 0xFFFF, (word >> 80) & 0xFFFF,
+            (word >> 96) & 0xFFFF, (word >> 112) & 0xFFFF]
+
+
+def join_param(p0, p1, m0, m1, v0, v1):
+    return p0 | (p1 << 32) | (m0 << 64) | (m1 << 80) | (v0 << 96) | (v1 << 112)
+
+
+def adam_entry(param, acc, lr, eps, beta1, beta2):
+    p0, p1, m0, m1, v0, v1 = split_param(param)
+    b1, c1 = beta1 & 0xFFFF, beta1 >> 16
+    b2, c2 = beta2 & 0xFFFF, beta2 >> 16
+    p0, m0, v0 = adam_param(p0, m0, v0, acc & 0xFFFFFFFF, lr, eps, b1, c1, b2, c2)
+    p1, m1, v1 = adam_param(p1, m1, v1, acc >> 32, lr, eps, b1, c1, b2, c2)
+    return join_param(p0, p1, m0, m1, v0, v1)
+
+
+def accumulate(acc, grad, dirty=True):
+    if not dirty:
+        acc = 0
+    a0 = add(acc & 0xFFFFFFFF, widen(grad & 0xFFFF))
+    a1 = add(acc >> 32, widen(grad >> 16))
+    return a0 | (a1 << 32)
+
+
+def lookup(param):
+    return bf16(param & 0xFFFFFFFF) | (bf16((param >> 32) & 0xFFFFFFFF) << 16)
+
+
+# engine
+
+class Engine:
+    def __init__(self, or_writes=False):
+        # the sram has no reset, so scripts must write every entry they check
+        self.or_writes = or_writes
+        self.params = [0] * ENTRIES
+        self.accs = [0] * ENTRIES
+        self.dirty = [False] * ENTRIES
+
+    def _store(self, memory, index, word):
+        memory[index] = memory[index] | word if self.or_writes else word
+
+    def core_reset(self):
+        self.dirty = [False] * ENTRIES
+
+    def lookup(self, index):
+        return lookup(self.params[index])
+
+    def accumulate(self, index, grad):
+        self._store(self.accs, index, accumulate(self.accs[index], grad, self.dirty[index]))
+        self.dirty[index] = True
+
+    def sweep(self, lr, eps, beta1, beta2):
+        for index in range(ENTRIES):
+            if self.dirty[index]:
+                param = adam_entry(self.params[index], self.accs[index], lr, eps, beta1, beta2)
+                self._store(self.params, index, param)
+                self.dirty[index] = False
+
+    def entry_read(self, index):
+        param = self.params[index]
+        acc = self.accs[index] if self.dirty[index] else 0
+        words = [(param >> (32 * k)) & 0xFFFFFFFF for k in range(4)]
+        words += [acc & 0xFFFFFFFF, acc >> 32, int(self.dirty[index])]
+        return words
+
+    def entry_write(self, index, words):
+        param = sum((words[k] & 0xFFFFFFFF) << (32 * k) for k in range(4))
+        self._store(self.params, index, param)
+        self._store(self.accs, index, (words[4] & 0xFFFFFFFF) | ((words[5] & 0xFFFFFFFF) << 32))
+        self.dirty[index] = bool(words[6] & 1)
+
+
+# register ring
+
+COMMAND = 0x001
+STATUS = 0x002
+LR = 0x004
+EPS = 0x005
+BETA1 = 0x006
+BETA2 = 0x007
+INDEX = 0x008
+WDATA = 0x010
+RDATA = 0x018
+
+READ_REQUEST = 0
+WRITE_REQUEST = 1
+READ_RESPONSE = 2
+WRITE_RESPONSE = 3
+
+OPERANDS = [LR, EPS, BETA1, BETA2, INDEX] + [WDATA + k for k in range(ENTRY_WORDS)]
+
+
+class RingStation:
+    def __init__(self, engine=None, ring_id=0):
+        self.engine = engine if engine is not None else Engine()
+        self.ring_id = ring_id
+        self.core_in_reset = False
+        self.core_command = None
+        self.ring_reset()
+
+    def ring_reset(self):
+        # a command already in the core still runs, but the ring no longer waits for it
+        self.registers = {address: 0 for address in OPERANDS + [RDATA + k for k in range(ENTRY_WORDS)]}
+        self.command = 0
+        self.busy = False
+        self.done = False
+        self.aborted = False
+
+    @property
+    def ready(self):
+        return not self.busy and self.core_command is None and not self.core_in_reset
+
+    def status(self):
+        return (int(self.busy) | (int(self.done) << 1) | (int(self.aborted) << 2)
+                | (int(self.core_in_reset) << 3) | (int(self.ready) << 4))
+
+    def read(self, address):
+        if address == 0x000:
+            return ID_VALUE
+        if address == COMMAND:
+            return self.command
+        if address == STATUS:
+            return self.status()
+        return self.registers.get(address, 0)
+
+    def write(self, address, data):
+        data &= 0xFFFFFFFF
+        if address == COMMAND:
+            self._write_command(data)
+        elif address == INDEX:
+            self.registers[INDEX] = data & 0x1FFF
+        elif address in OPERANDS:
+            self.registers[address] = data
+        return self.read(address)
+
+    def _write_command(self, data):
+        code = data & 3
+        if code and self.ready:
+            self.command = code | SIGN32
+            self.core_command = (code, {address: self.registers[address] for address in OPERANDS})
+            self.busy = True
+            self.done = False
+            self.aborted = False
+        else:
+            self.command &= 3
+
+    def frame(self, frame):
+        kind = (frame >> 44) & 3
+        engine = (frame >> 42) & 3
+        address = (frame >> 32) & 0x3FF
+        if kind >= READ_RESPONSE or engine != self.ring_id:
+            return frame
+        if kind == WRITE_REQUEST:
+            data = self.write(address, frame & 0xFFFFFFFF)
+        else:
+            data = self.read(address)
+        return ((kind + 2) << 44) | (engine << 42) | (address << 32) | data
+
+    def finish_command(self):
+        if self.core_command is None:
+            return
+        code, held = self.core_command
+        self.core_command = None
+        index = held[INDEX] & 0x1FFF
+        words = None
+        if code == SWEEP:
+            self.engine.sweep(held[LR], held[EPS], held[BETA1], held[BETA2])
+        elif code == ENTRY_READ:
+            words = self.engine.entry_read(index)
+        elif code == ENTRY_WRITE:
+            self.engine.entry_write(index, [held[WDATA + k] for k in range(ENTRY_WORDS)])
+
+        if not self.busy:
+            return
+        if words is not None:
+            for k in range(ENTRY_WORDS):
+                self.registers[RDATA + k] = words[k]
+        self.busy = False
+        self.done = True
+
+    def set_core_reset(self, active):
+        self.core_in_reset = active
+        if not active:
+            return
+        self.engine.core_reset()
+        self.core_command = None
+        if self.busy:
+            self.busy = False
+            self.aborted = True
