@@ -1,0 +1,122 @@
+THREADS ?= 8
+BUILD ?= build
+PYTHON ?= python3
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+LEVELS := lathe_bank lathe_gsu
+
+# rtl file lists
+RTL_COMMON ?= $(sort $(wildcard rtl/common/*.sv))
+RTL_ARITH ?= $(sort $(wildcard rtl/arith/*.sv))
+RTL_BANK ?= $(sort $(wildcard rtl/bank/*.sv))
+RTL_TOP ?= $(sort $(wildcard rtl/top/*.sv))
+RTL_FILES_lathe_bank ?= $(RTL_COMMON) $(RTL_ARITH) $(RTL_BANK)
+RTL_FILES_lathe_gsu ?= $(RTL_COMMON) $(RTL_ARITH) $(RTL_BANK) $(RTL_TOP)
+
+# synthesis
+# The netlist, reports and the stages for the equivalence check land in
+# $(BUILD)/LEVEL/synth. The top reads the bank as a black box. Synthesis aims at
+# the 850 MHz period, so that the 820 MHz layout keeps the margin that the later
+# timing ECO needs. An SDC line that synthesis could not apply only warns there
+# (SDC-002), so the rule fails on it.
+SYNTH_CLK_PERIOD ?= 1176.4
+define synthesis_rule
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc $$(RTL_FILES_$(1))
+	@mkdir -p $$(@D)
+	CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(GATESYN) tools/synth.tcl $(1) $$(@D) constraints/$(1)_func.sdc $(THREADS) $$(RTL_FILES_$(1)) \
+	  > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
+	@! grep "SDC-002" $$(@D)/synth.log || { rm -f $$@; exit 1; }
+	@grep -h "\[FLOW-040\]" $$(@D)/synth.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+
+# place and route
+# A stage script runs as $(LAYPNR_RUN) SCRIPT; its log goes beside the stage's outputs.
+LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+laypnr_stage = $(LAYPNR_RUN) -log $(2) $(1)
+# the layout scripts call the stage runner by this neutral name
+run_stage = $(call laypnr_stage,$(1),$(2))
+
+# simulation
+# The simulator runs the testbench of a design description once for each entry of
+# its plusargs, with the models of tb/models and the kit's for other cells. Every
+# run must end in BENCH PASS.
+SIM_DESIGN ?= design.json
+SIM_SEED ?= 1
+SIM_MODELS ?= $(sort $(wildcard tb/models/*.v tb/models/*.sv)) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+POPPY_SIM = $(POPPY) sim --threads $(THREADS) -nospecify
+sim_design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(SIM_DESIGN)")); b = d["bench"]; print($(1))')
+
+$(BUILD)/sim/sim.log: $(SIM_DESIGN) $(RTL_FILES_lathe_gsu) $(wildcard tb/*.sv tb/models/*)
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
+	  | while read -r args; do \
+	    echo "run $$args"; \
+	    $(POPPY_SIM) --top $(call sim_design,b["top"]) --seed $(SIM_SEED) \
+	      $(call sim_design,"".join("-I" + i + " " for i in d["inc"] + b["inc"])) \
+	      $(call sim_design," ".join(d["files"] + [f for f in b["files"] if f not in d["files"]])) \
+	      $(SIM_MODELS) $$args +period_ns=$(call sim_design,d["clocks"][0]["period_ns"]) < /dev/null || exit 1; \
+	  done > $@.part 2>&1 || { tail -n 30 $@.part; exit 1; }
+	@runs=$$(grep -c '^run ' $@.part); passes=$$(grep -c '^BENCH PASS' $@.part); \
+	  if grep -q 'BENCH FAIL' $@.part || [ "$$passes" -ne "$$runs" ]; then \
+	    grep -B 5 'BENCH FAIL' $@.part | tail -n 30; echo "$$passes of $$runs runs passed"; exit 1; \
+	  fi
+	@mv $@.part $@
+
+sim: $(BUILD)/sim/sim.log
+
+# equivalence
+# eqcheck proves a placed netlist (scan flops swapped in) against the RTL with
+# scan_en held at 0. Scan outputs leave the reference and a copy of the netlist.
+# It refuses paths through the build link, so the job runs in the real folder.
+EQ_NETLIST_lathe_bank ?= $(BUILD)/lathe_bank/place.v
+EQ_NETLIST_lathe_gsu ?= $(BUILD)/lathe_gsu/place.v
+EQ_LIBS = $(foreach vt,R L,$(foreach group,SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib, \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+EQ_BOX_lathe_bank =
+EQ_BOX_lathe_gsu = --blackbox lathe_bank
+EQ_CLOCKS_lathe_bank = clk
+EQ_CLOCKS_lathe_gsu = clk ring_clk
+EQ_WALL ?= 3600
+
+define equivalence_rule
+$(BUILD)/$(1)/eqcheck/result.txt: $$(EQ_NETLIST_$(1)) $$(RTL_FILES_$(1)) $(BUILD)/$(1)/synth/$(1).v \
+    tools/eqcheck/job.yaml tools/eqcheck/drop_outputs.py
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	$(GATESYN) ref --top $(1) $$(EQ_BOX_$(1)) $$(addprefix --lib ,$$(EQ_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) -o $$(@D)/in/reference.v --findings $$(@D)/in/findings.txt $$(RTL_FILES_$(1)) \
+	  > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
+	$(PYTHON) tools/eqcheck/drop_outputs.py $(1) scan_out < $$(EQ_NETLIST_$(1)) > $$(@D)/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$$(subst $$(space),$$(comma) ,$$(EQ_CLOCKS_$(1)))|' \
+	  -e 's|@CONTROL@|$$(if $$(word 2,$$(EQ_CLOCKS_$(1))),off,on)|' \
+	  -e 's|@LIBS@|$$(subst $$(space),$$(comma) ,$$(strip $$(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@WALL@|$(EQ_WALL)|' tools/eqcheck/job.yaml > $$(@D)/job.yaml
+	cd $$(@D) && cd "$$$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -n 5 eqcheck.log; echo "exit $$$$status" > result.part; \
+	  test $$$$status -eq 0 && mv result.part result.txt
+
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/result.txt
+equivalence-$(1): eqcheck-$(1)
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level))))
+
+.PHONY: synth sim tools-check $(foreach level,$(LEVELS),eqcheck-$(level) equivalence-$(level))
+
+# every tool that the build and CI call
+tools-check:
+	@for tool in signoff $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad klayout $(PYTHON); do \
+	  command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; \
+	  echo "found $$tool"; \
+	done
