@@ -6,5 +6,9 @@ foreach lef $lef_files {
 read_def [file join $build $::env(IMAGE_STAGE).def]
 
 # supply wires hidden, so that the cells show
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file join $build $::env(IMAGE_NAME)]

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at SS with ideal
+clocks before the clock tree, and in ps. Area is standard-cell area; the bank
+also holds 8,427 um2 of SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - both
+     - synthesis
+     - estimate met at 1176.4 ps
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - bank 2,507, top 2,170
+     - `First synthesis and ADAM_LANES <synth-1.rst>`_
+   * - bank-place-1
+     - lathe_bank
+     - placement
+     - 0 (worst slack +92)
+     - 0
+     - about -6 at FF, before the tree
+     - n/a
+     - n/a
+     - 3,156
+     - `First bank placement <bank-place-1.rst>`_
