@@ -424,9 +424,15 @@ each Adam lane scans its dirty flags 32 a cycle to skip clean entries, reads the
 parameter and accumulator SRAMs of one dirty entry at one edge, and writes the
 parameter SRAM ``W`` edges later, with ``W`` odd, so that a write and a read of
 one SRAM never share an edge. A lane retires one entry every two cycles while
-dirty entries remain. With ``ADAM_LANES = 2``, lane 0 serves SRAM pairs 0 and 2
-and lane 1 pairs 1 and 3. Entries are swept in increasing order of bank entry
-within a lane.
+dirty entries remain, as long as at most one clean group of 32 flags lies
+between two dirty entries; each further clean group costs one cycle. With
+``ADAM_LANES = 2``, lane 0 serves SRAM pairs 0 and 2 and lane 1 pairs 1 and 3.
+Entries are swept in increasing order of bank entry within a lane. A flag is
+cleared at the edge that reads its entry.
+
+The Adam lane has a latency of 14 edges from the edge that takes its operands,
+one edge after the SRAM read, so ``W = 15``. It runs one parameter datapath in
+every cycle, parameter 1 one cycle behind parameter 0.
 
 The sweep rate is measured at the slowest bank as ``100 x (N - 1)`` over the
 number of cycles from its first to its ``N``-th parameter write.
@@ -436,8 +442,8 @@ Commands
 
 Sweeps and single-entry reads and writes are commands. A command is written into
 the ring's command register. The core then closes the west lanes (``req_ready``
-low), waits until the skid buffers are empty and then for the drain time of
-``DRAIN_CYCLES = 16`` edges, in which the last granted request retires and its
+low), waits until every skid buffer is empty and every ``req_ready`` is low
+and then for the drain time of ``DRAIN_CYCLES = 16`` edges, in which the last granted request retires and its
 write-back completes, runs the command, and reopens the lanes. Lookups and
 accumulates never overlap a command.
 
@@ -519,7 +525,10 @@ Word registers: 0 lr, 1 eps, 2 b1 [15:0] and c1 [31:16], 3 b2 [15:0] and
 c2 [31:16], 4 to 10 the entry words 0 to 6. ``sts_busy`` is driven from a
 register. It rises at the edge after the bank input register takes a sweep or
 entry command, and falls at the edge after the command's last SRAM write or
-read. The bank ignores a command that arrives while ``sts_busy`` is high.
+read: an entry command holds it for one cycle, a sweep of a bank with no dirty
+entry for about 33 cycles. The bank ignores every command, of any op, that
+arrives while ``sts_busy`` is high. ``sts_data`` is taken at the read and is
+cleared by reset. Word register 10 keeps bit 0 only.
 
 The sequencer sends one command word a cycle. For a sweep it writes the four
 constants to every bank, sends the sweep to every bank, and waits until every
@@ -620,7 +629,8 @@ any time; a write during a command changes the register and not the held set.
 
 STATUS.done is set, and busy cleared, when the command's acknowledge is seen.
 STATUS.aborted is set, and busy cleared, when the core is seen in reset while
-the request is high.
+the request is high. If both are seen at one edge, done wins, since the
+returned words were written before the acknowledge rose.
 
 Clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~
