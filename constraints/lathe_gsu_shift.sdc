@@ -65,6 +65,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # three-flop synchronizers, so they are bounded to one period and have no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $shift_period
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# A zero input delay in each reset's own domain gives the bound above a start point;
+# without it the first synchronizer stages read as unconstrained endpoints.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # ring to core
 # The command request enters a two-flop synchronizer in the core. Its first stage samples

@@ -63,8 +63,9 @@ lathe_bank-layout: $(BANK_BUILD)/place.odb $(BANK_BUILD)/placed.png $(BANK_BUILD
 .PHONY: lathe_bank-force lathe_bank-floorplan lathe_bank-pdn lathe_bank-place lathe_bank-layout lathe_bank-check-cases
 
 # views of the bank for the top
-# Each corner's timing model comes from a session of its own, and the slow one also
-# writes the abstract. Later they come from the routed bank (BANK_VIEW_SOURCE).
+# Each corner's timing model comes from a session of its own, one after the other, and
+# the slow one also writes the abstract. Later they come from the routed bank
+# (BANK_VIEW_SOURCE).
 BANK_VIEW_SOURCE ?= place
 BANK_VIEWS ?= $(BANK_BUILD)/views
 bank_views_inputs := $(bank_flow)/abstract.tcl $(bank_common) flow/common/constraints.tcl $(BANK_SDC) \
@@ -82,7 +83,7 @@ $(BANK_VIEWS)/lathe_bank_ss.lib $(BANK_VIEWS)/lathe_bank.lef &: $(BANK_BUILD)/st
 	@mkdir -p $(BANK_VIEWS)
 	$(call bank_view_session,ss,$(BANK_VIEWS)/lathe_bank_ss.lib $(BANK_VIEWS)/lathe_bank.lef)
 
-$(BANK_VIEWS)/lathe_bank_ff.lib: $(BANK_BUILD)/stamps/views.sha256
+$(BANK_VIEWS)/lathe_bank_ff.lib: $(BANK_BUILD)/stamps/views.sha256 | $(BANK_VIEWS)/lathe_bank_ss.lib
 	@mkdir -p $(BANK_VIEWS)
 	$(call bank_view_session,ff,$@)
 
