@@ -38,3 +38,13 @@ also holds 8,427 um2 of SRAM.
      - n/a
      - 3,156
      - `First bank placement <bank-place-1.rst>`_
+   * - top-place-1
+     - lathe_gsu
+     - placement
+     - 0 (worst slack +138)
+     - 0
+     - about -7 at input ports, ideal clocks
+     - n/a
+     - n/a
+     - not separated from the banks
+     - `First top placement <top-place-1.rst>`_
