@@ -651,6 +651,16 @@ samples them.
 5. The core sees ``request`` low and lowers ``ack``.
 6. The ring accepts a new command once it sees ``ack`` and ``busy`` low.
 
+The protocol relies on the clock ratio in two places. ``ack`` lasts one core
+cycle when the request is already low, far less than a ring cycle, so the ring
+never sees ``busy`` low and ``ack`` high across two of its edges after a ring
+reset. After its reset the core samples the request within two core edges,
+before the ring can raise a new one. A design with slower core clocks would
+also hold STATUS.ready low while the first stage of the ``ack`` synchronizer
+is high. The core's request synchronizer has no reset, so its reset value is
+never taken as the request seen low. Across a command the arbiter pointers
+keep their values and the phase keeps toggling.
+
 The core's reset state (``core_in_reset``, high while the core domain's
 distributed reset is active) also crosses to the ring through a synchronizer.
 If the ring sees it high while ``request`` is high, it lowers ``request`` and
