@@ -668,6 +668,75 @@ sets STATUS.aborted. The ring's synchronizers for ``ack``, ``busy`` and
 ``core_in_reset`` have no reset, so after a ring reset the ring sees the core's
 real state before it can accept a command.
 
+Floorplan
+---------
+
+The top is a rectangle. Requests enter at the middle of the west edge in lane
+order, features leave at the middle of the east edge, and the ring, clocks and
+resets enter on the north edge. Scan pins are on the south edge.
+
+.. code-block:: text
+
+    +--------------------------------------------------+
+    |  north strip: ring station, command sequencer    |
+    +------+-----------+----+-----------+--------------+
+    |      |  bank 6   |    |  bank 7   |              |
+    | west +-----------+    +-----------+  east strip: |
+    | strip|  bank 4   |    |  bank 5   |  return      |
+    | lane +-----------+    +-----------+  collector,  |
+    | in,  |  bank 2   |    |  bank 3   |  feature     |
+    | xbar +-----------+    +-----------+  pins        |
+    |      |  bank 0   |    |  bank 1   |              |
+    +------+-----------+----+-----------+--------------+
+       south strip: scan pins
+
+The banks stand in two columns of four, all in R0, bank ``b`` in column
+``b[0]`` and row ``b[2:1]`` from the south. Channels between banks are at most
+12 um. The crossbar sits as a compact block beside the request pins, so that
+the arbitration loop (lane head, arbiter, grant, skid pop) stays short.
+Requests for the east column run through the row channels and the centre
+channel to the banks' west pins; returns of the west column run the other way
+to the collector. The distribution and return registers sit in the channels.
+The top routes over the banks on M7 only.
+
+A bank is about 1.6:1 with its long side west to east and is sized from its
+placed area at 54% utilization, where utilization is standard cells, taps and
+SRAMs over the core area as OpenROAD reports it. Its SRAMs stand upright in a
+band 84 um high, since their pins lie on one long edge on M4: R0 puts the pins
+west, MY east. The 256x64 SRAMs are stacked in pairs, and the SRAMs form
+back-to-back pairs that face logic channels, with free rows above and below
+the band for west-to-east routing. From west to east a bank holds the request
+input, dirty flags and accumulate unit, the accumulator SRAMs, the Adam
+datapath, and the parameter SRAMs with the lookup read mux and response
+registers between and east of them.
+
+.. list-table:: Sizes of the first placement (runs bank-place-1 and top-place-1)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - bank die
+     - 188.19 x 118.80 um
+   * - SRAM band
+     - y = 17.28 to 101.28 um
+   * - top die
+     - 443.39 x 538.38 um
+   * - strips west, east, north, south
+     - 30.24, 25.00, 19.98, 10.80 um
+   * - channels between columns, between rows
+     - 11.88, 10.80 um
+
+Power grid
+~~~~~~~~~~
+
+A bank uses M1 to M6: M1 and M2 rails, M5 vertical and M6 horizontal straps
+that also cross the SRAMs and reach their M4 supply stripes, and supply pins on
+the M6 straps. The top uses M1 to M7: rails and M5 and M6 straps in the strips
+and channels, and M7 vertical straps over the whole die joined to the banks'
+M6 pins, with its supply pins on M7. The 3% static drop limit per rail is
+shared as 1.5% in the bank and 1.5% in the top, at SS with the workload's
+power and the SRAMs at 3.0 mW (256x128) and 1.8 mW (256x64).
+
 Clocks and resets
 -----------------
 
@@ -770,5 +839,8 @@ SRAM wrappers hold chip enable and write enable low during reset and while
 Sizing
 ------
 
-``ADAM_LANES`` (1 or 2) sets the Adam lanes of each bank. It is chosen at the
-first synthesis to bring the engine nearest 209,000 cells.
+``ADAM_LANES`` (1 or 2) sets the Adam lanes of each bank. It was chosen at the
+first synthesis (run synth-1) to bring the engine nearest 209,000 cells, and is
+1: the engine then has about 174,000 cells (20,100 per bank and 12,800 of the
+top's own), against about 267,000 with two lanes. The planned size is
+corrected to these figures; the function is neither padded nor cut.
