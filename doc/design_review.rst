@@ -27,7 +27,7 @@ Ordinary operation
      - serious
      - Each bank arbiter keeps one pointer for even and one for odd cycles
        (specification, section Bank arbitration).
-     - ``+test=starve``: accumulate head against two lookup streams, granted
+     - ``+test=starvation``: accumulate head against two lookup streams, granted
        within 16 cycles. Liveness property in the accumulate pipeline model.
    * - O2
      - Four lookups to one bank accepted together finish at latencies 9 to 12,
@@ -45,8 +45,9 @@ Ordinary operation
      - serious
      - Every simulation uses the project's own overwrite models of both
        macros, under the macros' names.
-     - ``+test=sweep_twice`` with the values of the reference model; gate-level
-       runs use the same models.
+     - ``+test=sweep_twice`` with the values of the reference model; the
+       sign-off configurations name the same models for gate-level runs (not
+       run yet).
    * - O4
      - An accumulate of lane 0 held to an even cycle loses to a later
        accumulate of lane 1 to the same entry; the sums 2^24 + 1 - 2^24 in two
@@ -68,13 +69,13 @@ Ordinary operation
      - minor
      - The dirty flag is an entry word; a clear flag reads as zero
        accumulators.
-     - ``+test=ring`` entry access cases.
+     - ``+test=registers`` entry access cases.
    * - O7
      - A write to lr during a sweep is dropped but answered as a success.
      - minor
      - Operands are always writable and are copied into a held set when a
        command is accepted.
-     - ``+test=ring``, with L3.
+     - ``+test=registers``, with L3.
    * - O8
      - A rate measured over a whole sweep reads 49.5 per 100 cycles because of
        pipeline fill.
@@ -112,15 +113,16 @@ Limits, errors and mode changes
      - ``rst_n`` lasts at least 64 core cycles, which covers the ring's reset
        latency; the core acts only on a request seen low since its reset
        ended.
-     - ``+test=reset_min`` from a random start; four-state simulation with
-       both resets together.
+     - ``+test=reset_minimum`` from a random start, also run by hand in the
+       four-state simulator from an all-unknown start; the committed
+       four-state script is not written yet.
    * - L3
      - An entry read holds the request for several ring cycles; a write of
        the next index in that time is dropped but answered as taken.
      - serious
      - Operands pass through a held set; a refused COMMAND write is visible
        in the response.
-     - ``+test=ring``: writes to every constant and to COMMAND during a
+     - ``+test=registers``: writes to every constant and to COMMAND during a
        command, each response checked.
    * - L4
      - A core reset in the acknowledge phase clears ``ack`` after one cycle;
@@ -152,7 +154,7 @@ Limits, errors and mode changes
        capture reset values during synchronizer lag.
      - minor
      - The held operand set has no reset.
-     - ``+test=reset_min`` over each cycle of a transfer.
+     - ``+test=reset_minimum`` over each cycle of a transfer.
    * - R1
      - A refused COMMAND write returned the register's content exactly as an
        accepted one, so software could take the previous entry's words as
@@ -161,7 +163,7 @@ Limits, errors and mode changes
      - COMMAND bit 31 shows whether the last write was accepted; a command
        is accepted only when its request can rise at once, and the operands
        are copied at acceptance.
-     - ``+test=ring``: command written during a command reads back bit 31 = 0.
+     - ``+test=registers``: command written during a command reads back bit 31 = 0.
    * - R2
      - The ring input had no ready, so a frame sent in the first cycle after
        a ring reset vanished without a response.
