@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/lathe_bank/flow.mk
+include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
 include model/murphi/model.mk
 

@@ -36,7 +36,7 @@ def parse_arguments():
     parser.add_argument("--utilization", type=float, default=54.0, help="target in percent")
     parser.add_argument("--tolerance", type=float, default=2.0, help="in percent points")
     parser.add_argument("--halo", type=float, default=2.0, help="keep-out around each SRAM in um")
-    parser.add_argument("--band", type=float, default=84.0, help="height of the SRAM band in um")
+    parser.add_argument("--band", type=float, default=84.3, help="height of the SRAM band in um")
     parser.add_argument("--free", type=float, default=5.0, help="least free height above and below the band in um")
     parser.add_argument("--chains", type=int, default=2)
     return parser.parse_args()

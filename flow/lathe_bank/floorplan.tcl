@@ -86,10 +86,12 @@ foreach {name share} $channel_shares {
 # accumulator srams, adam channel, parameter srams in two pairs with the lookup channel between
 set x [expr {$core_left + [dict get $channel west]}]
 foreach column {0 1} orient {R0 MY} {
+  # The upper sram of a stack stands one row above the lower one: its rd_out[0]
+  # pin lies 48 nm above its edge, and an abutting obstruction leaves no legal M4 wire onto it.
   foreach row {0 1} {
     set inst [lindex $acc_srams [expr {2 * $row + $column}]]
     place_macro -macro_name $inst -orientation $orient \
-      -location [list $x [expr {$band_bottom + $row * $acc_height}]]
+      -location [list $x [expr {$band_bottom + $row * ($acc_height + $row_height)}]]
   }
   set x [expr {$x + $acc_width}]
 }

@@ -46,7 +46,8 @@ set aspect 1.6
 # taps, repair and the clock tree grow the scan netlist by about this much
 set area_growth 1.12
 set core_margin 1.08
-set band_height 84.0
+# two stacked 256x64 srams and the row between them
+set band_height 84.27
 # shares of the width beside the srams; the east strip takes the rest
 set channel_shares {west 0.40 adam 0.36 lookup 0.12}
 set macro_halo 2.0
