@@ -705,7 +705,10 @@ SRAMs over the core area as OpenROAD reports it. Its SRAMs stand upright in a
 band 84 um high, since their pins lie on one long edge on M4: R0 puts the pins
 west, MY east. The 256x64 SRAMs are stacked in pairs, and the SRAMs form
 back-to-back pairs that face logic channels, with free rows above and below
-the band for west-to-east routing. From west to east a bank holds the request
+the band for west-to-east routing. The two SRAMs of a stack stand one row
+(0.27 um) apart, because the lowest pin of the upper one lies 48 nm above its
+edge and an abutting obstruction below leaves no legal M4 wire onto it; the
+band is therefore 84.27 um high. From west to east a bank holds the request
 input, dirty flags and accumulate unit, the accumulator SRAMs, the Adam
 datapath, and the parameter SRAMs with the lookup read mux and response
 registers between and east of them.
@@ -718,7 +721,7 @@ registers between and east of them.
    * - bank die
      - 188.19 x 118.80 um
    * - SRAM band
-     - y = 17.28 to 101.28 um
+     - y = 17.28 to 101.57 um
    * - top die
      - 443.39 x 538.38 um
    * - strips west, east, north, south
@@ -754,6 +757,11 @@ Clocks and resets
      - 10 ns
 
 The clocks are asynchronous. Every register has a synchronous reset or none.
+The bank's clock insertion delay is at most 200 ps at SS; the routed bank's
+timing model gives 186 ps from its clock pin, and the top's tree reaches each
+bank's pin earlier than its own registers by that amount. The bank's views are
+written with ``scan_en`` free, so that they keep the scan ports' checks for
+the top's shift mode.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each passes a three-flop synchronizer in its own domain and is then
 distributed from a register. The banks take the core reset from one more
