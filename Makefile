@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/lathe_bank/flow.mk
 include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
