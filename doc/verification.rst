@@ -1,0 +1,168 @@
+Verification
+============
+
+The block is verified by a self-checking testbench at the top level, a
+bit-exact reference model, two Murphi models, an equivalence proof of each
+placed netlist and the project's own scan and four-state checks. The sign-off
+command runs the testbench on the RTL and on the netlists, measures coverage
+and draws mutants; those checks are its own and are not repeated here.
+
+Reference model
+---------------
+
+``model/lathe_model.py`` implements the arithmetic of the specification with
+integers, the square-root and reciprocal tables from exact integer roots, and
+the engine's entries, dirty flags and register map. ``model/test_model.py``
+compares add and mul with the host's IEEE arithmetic where no operand or
+result is subnormal or NaN, and both tables with exact fractions for all
+65,536 BF16 inputs (14 passed). ``model/gen_cases.py`` writes the directed
+cases in ``tests/cases`` and, with ``--check``, fails when they differ from a
+fresh generation; ``model/gen_tables.py --check`` does the same for the tables
+in the RTL. Both run in ``make test``.
+
+Testbench
+---------
+
+``tb/lathe_gsu_tb.sv`` drives only the ports of ``lathe_gsu`` and tests the
+banks where they stand. It was written from the specification without reading
+the RTL. Every run ends with BENCH PASS or BENCH FAIL and has a watchdog. The
+SRAMs are simulated by ``tb/models``, which overwrite on write (the kit's
+models OR each write into the word) and record parameter writes for the sweep
+rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - core cycles
+   * - ``+test=workload``
+     - sustained lookups, accumulates and a sweep of fully dirty banks; prints
+       the throughput and latency figures and gives the activity for power
+     - 7,073
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - mixed traffic with bank conflicts; every latency predicted from the
+       arbiter's rule, every lookup's data, collisions against every order
+     - 14,006 and 14,106
+   * - ``+test=starvation``
+     - accumulate head against two lookup streams on one bank (O1)
+     - 3,154
+   * - ``+test=sweep_twice``
+     - accumulate, sweep, accumulate, sweep on one entry (O3)
+     - 4,015
+   * - ``+test=arithmetic``
+     - lookup and accumulate cases of ``tests/cases`` through the ports
+     - 51,509
+   * - ``+test=adam``
+     - Adam cases of ``tests/cases``, bit-exact after a sweep
+     - 56,877
+   * - ``+test=registers``
+     - every ring register, entry access, writes during a command, the
+       refused command (O6, O7, L3, R1)
+     - 5,696
+   * - ``+test=core_reset``
+     - core reset in mid-traffic and in each cycle of a command and of its
+       acknowledge phase, access at edge M + 4 (L4)
+     - 73,650
+   * - ``+test=ring_reset``
+     - ring reset in mid-traffic and in each ring cycle of a sweep, entry read
+       at once, frame right after the reset (L1, R2)
+     - 18,234
+   * - ``+test=reset_minimum``
+     - both resets at minimum length, alone and together, from a random start
+       and in each cycle of a transfer (L2, L7)
+     - 30,332
+
+An assertion in every run holds that no lane transfers while its logic is in
+reset (L5). The design's own assertions are enabled once both resets have
+reached every register. The figures of ``signoff run --only lock,design,bench``
+at both levels at commit "Add the self-checking testbench, the SRAM models and
+the sign-off configurations" were lookups 800, accumulates 400 and sweep 50 per
+100 cycles, and a lookup latency of 9 to 9. A coverage and mutant run
+(``signoff run signoff/lathe_gsu.toml --only coverage,mutants``) passed, with
+two survivors: the reset value of the accumulate unit's stage valid bit, whose
+one spurious write after reset lands in an entry whose flag the reset has
+cleared, so no port shows it, and an inverted clock on one dirty-flag clock
+gate, which moves flag updates by half a cycle and changes no result in a
+simulation without delays. Both stay listed here as weaknesses.
+
+Murphi models
+-------------
+
+``make model`` runs the handshake and accumulate-pipeline models; see the
+Lathe-GSU protocol models document. It needs the Debian package rumur and is
+not part of CI.
+
+Scan shift
+----------
+
+``make scan-lathe_bank`` and ``make scan-lathe_gsu`` check the scan chains of
+the placed netlists. ``scripts/scan_chains.py`` first traces every chain in the
+netlist. It starts at the chain's ``scan_in`` bit and follows buffers,
+inverters and scan flops (SI to QN), and at the top both chains of the bank
+instance, to the ``scan_out`` bit of the same index. The trace fails on a chain
+that breaks, branches, loops or ends on another port, and on a scan flop that
+no chain passes. At the top it also fails when chain i does not pass both
+chains of ``u_bank<i>``. The testbench in ``tests/scan`` then holds
+``scan_en`` at 1 and runs both clocks at 10 ns, with every other input unknown.
+It shifts a walking one and then an alternating pattern into every chain at
+once, each pattern one bit longer than the longest chain, and compares every
+bit that leaves a chain with the pattern, inverted for a chain with an odd
+number of inversions. The top runs with the bank's own placed netlist in its
+eight bank instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+     - result
+   * - lathe_bank
+     - 2
+     - 1,756 and 1,756
+     - pass, 3,514 bits compared per chain
+   * - lathe_gsu
+     - 9
+     - 3,967 (chains 0 and 2 to 7), 3,962 (chain 1), 939 (chain 8)
+     - pass, 7,936 bits compared per chain
+
+A copy of the netlist with one SI pin moved to the net of the next SI pin is
+the bad input (``make scan-LEVEL-cases``). The trace fails on it with a
+branching chain, and the shift with the good chain table fails with 1,756
+mismatches at the bank and 225 at the top. The check does not confirm that the
+SRAM enables stay low during shift.
+
+Four-state reset
+----------------
+
+``make reset-xcheck`` simulates ``lathe_gsu`` in four states, as RTL and as the
+placed top and bank netlists, from an unknown state, with data and scan inputs
+unknown throughout, valid inputs low and ``scan_en`` at 0. Each reset is held
+for its minimum length (64 core cycles, 8 ring cycles). From the first reset
+on, with the edges of the reset timing table:
+
+* ``req_ready`` and ``ring_out_ready`` are known from N + 3, low up to M + 2
+  and high from M + 3.
+* ``feat_valid`` and ``ring_out_valid`` are known and low from N + 4.
+* The chip and write enables of all 64 SRAMs are known at every falling clock
+  edge from N + 5 of the core reset on, as the check's own SRAM models report
+  them.
+
+Five tests run on each form: both resets together from the unknown start,
+each reset alone from the unknown start (only its own domain judged), and each
+alone after both have run. All ten runs passed. The RTL's own assertions are
+off in these runs, because one compares the unknown data that an empty lane
+slot holds; the testbench checks them with known data. The bad inputs
+(``make reset-xcheck-cases``) are an RTL copy whose ``req_ready`` register has
+no reset, which fails because ``req_ready`` is unknown after N + 3, and one
+whose 256x128 SRAM wrapper ignores the reset, which fails because the enables
+are unknown at N + 5. The check uses one fixed ring clock phase.
+
+Equivalence
+-----------
+
+``make equivalence-lathe_bank`` proves the placed, scan-swapped bank netlist
+equal to the RTL with ``scan_en`` held at 0 and the scan outputs removed from
+both sides; it takes about 7 s and fails (exit 1) on a netlist with one gate
+swapped. It runs in CI.
