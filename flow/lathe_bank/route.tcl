@@ -24,8 +24,10 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route
 
-# detailed route, M1 to M6 only
-set route_layers {-bottom_routing_layer M1 -top_routing_layer M6}
+# detailed route, M2 to M6
+# M1 stays with the cells: a router jog on M1 between two vias of one pin widens
+# the pin around the cell's V0 and breaks V0.M1.AUX.3.
+set route_layers {-bottom_routing_layer M2 -top_routing_layer M6}
 detailed_route {*}$route_layers -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1
 
 # fill every row
