@@ -48,3 +48,23 @@ also holds 8,427 um2 of SRAM.
      - n/a
      - not separated from the banks
      - `First top placement <top-place-1.rst>`_
+   * - bank-signoff-1
+     - lathe_bank
+     - sign-off (two runs)
+     - 0 (worst slack +92)
+     - 0
+     - +14.8 at FF
+     - 0
+     - 2 M4 spacing (a), 1 V0.M1.AUX.3 (b)
+     - 3,245
+     - `First whole sign-off of the routed bank <bank-signoff-1.rst>`_
+   * - bank-signoff-2
+     - lathe_bank
+     - sign-off, PASS
+     - 0 (worst slack +91.6)
+     - 0
+     - +14.8 at FF
+     - 0
+     - 0
+     - 3,245
+     - `Bank signed off at 820 MHz <bank-signoff-2.rst>`_
