@@ -11,6 +11,7 @@ include flow/lathe_bank/flow.mk
 include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 help:
 	@echo "make test          reference model self-test and case check"

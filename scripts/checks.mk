@@ -1,0 +1,77 @@
+# folder of the whole sign-off run of the bank (signoff run signoff/lathe_bank.toml)
+SIGNOFF_OUT_lathe_bank ?= $(BUILD)/signoff/lathe_bank
+# folder of the whole sign-off run of the top (signoff run signoff/lathe_gsu.toml)
+SIGNOFF_OUT_lathe_gsu ?= $(BUILD)/signoff/lathe_gsu
+# final netlist of the bank, as its sign-off run writes it
+FINAL_NETLIST_lathe_bank ?= $(SIGNOFF_OUT_lathe_bank)/layout/final.v
+# final netlist of the top, as its sign-off run writes it
+FINAL_NETLIST_lathe_gsu ?= $(SIGNOFF_OUT_lathe_gsu)/layout/final.v
+# extracted parasitics of the bank, one CORNER.spef for each corner
+PARASITICS_lathe_bank ?= $(SIGNOFF_OUT_lathe_bank)/parasitics
+# extracted parasitics of the top, one CORNER.spef for each corner
+PARASITICS_lathe_gsu ?= $(SIGNOFF_OUT_lathe_gsu)/parasitics
+# report of the bank's sign-off run
+SIGNOFF_REPORT_lathe_bank ?= $(SIGNOFF_OUT_lathe_bank)/report.json
+# report of the top's sign-off run
+SIGNOFF_REPORT_lathe_gsu ?= $(SIGNOFF_OUT_lathe_gsu)/report.json
+# routed bank with its fill
+ROUTED_BANK_DEF ?= $(BUILD)/lathe_bank/final.def
+# placed top
+PLACED_TOP_DEF ?= $(BUILD)/lathe_gsu/place.def
+# abstract of the bank that the top was placed with
+BANK_ABSTRACT ?= $(BUILD)/lathe_bank/views/lathe_bank.lef
+# logs and timing reports of these checks
+LAYOUT_CHECKS_OUT ?= $(BUILD)/checks/layout
+
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+STA ?= sta
+THREADS ?= 8
+
+own_checks := slvt-lathe_bank slvt-lathe_gsu utilization ir-sum flat-timing
+
+# SLVT share of each level's final netlist
+slvt-lathe_bank slvt-lathe_gsu: slvt-%:
+	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST_$*)
+
+# bank utilization on the routed bank, channels on the placed top
+utilization:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	ROUTED_BANK_DEF=$(ROUTED_BANK_DEF) PLACED_TOP_DEF=$(PLACED_TOP_DEF) BANK_ABSTRACT=$(BANK_ABSTRACT) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/utilization.tcl > $(LAYOUT_CHECKS_OUT)/utilization.log 2>&1 \
+	  || { grep -v '^\[' $(LAYOUT_CHECKS_OUT)/utilization.log | tail -n 20; exit 1; }
+	@grep -v '^\[' $(LAYOUT_CHECKS_OUT)/utilization.log
+
+# static IR drop of both levels per rail
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_REPORT_lathe_bank) $(SIGNOFF_REPORT_lathe_gsu)
+
+# flat timing, one session for each mode and corner
+# Every session runs, and the target fails after the last one if any failed.
+TIMING_MODES ?= func shift
+TIMING_CORNERS ?= SS FF
+flat-timing:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)/flat_timing
+	@failed=0; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    log=$(LAYOUT_CHECKS_OUT)/flat_timing/$${mode}_$$corner.log; \
+	    status=0; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORTS=$(LAYOUT_CHECKS_OUT)/flat_timing \
+	      BANK_FINAL_NETLIST=$(FINAL_NETLIST_lathe_bank) GSU_FINAL_NETLIST=$(FINAL_NETLIST_lathe_gsu) \
+	      BANK_PARASITICS=$(PARASITICS_lathe_bank) GSU_PARASITICS=$(PARASITICS_lathe_gsu) \
+	      $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -h -e 'worst setup slack' -e '^Error' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS flat timing' $$log; then \
+	      echo "flat timing $$mode $$corner failed, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# every check above, each one run even when another fails
+own-checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(own_checks)
+
+.PHONY: own-checks utilization ir-sum flat-timing slvt-lathe_bank slvt-lathe_gsu
