@@ -30,5 +30,44 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# sram vias clear of the pin edges
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round(($sram_via_clearance + 0.06) * $dbu)}]
+set crowded 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  # R0 puts the pins on the west edge, MY on the east edge
+  set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$y > [$box yMin] && $y < [$box yMax] && abs($x - $pin_edge) < $reach} {
+          incr crowded
+        }
+      }
+    }
+  }
+}
+if {$crowded > 0} {
+  error "$crowded sram supply vias lie within $sram_via_clearance um of a pin edge; move the M5 strap offset"
+}
+puts "sram supply vias clear of the pin edges"
+
 write_db [file join $build pdn.odb]
 write_def [file join $build pdn.def]
