@@ -68,3 +68,13 @@ also holds 8,427 um2 of SRAM.
      - 0
      - 3,245
      - `Bank signed off at 820 MHz <bank-signoff-2.rst>`_
+   * - bank-signoff-3
+     - lathe_bank
+     - sign-off, PASS
+     - 0 (worst slack +105.1)
+     - 0
+     - +15.4 at FF
+     - 0
+     - 0
+     - 3,245
+     - `Bank grid clear of the SRAM pin edges <bank-signoff-3.rst>`_
