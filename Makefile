@@ -10,6 +10,7 @@ include tools/checks.mk
 include flow/lathe_bank/flow.mk
 include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
+include flow/lathe_gsu/backend.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
@@ -20,6 +21,7 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make lathe_bank-layout   bank floorplan, grid and placement, picture and floorplan check"
 	@echo "make model         Murphi models of the handshake and the accumulate pipeline"
+	@echo "make signoff       every level to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make ci            the checks that CI runs"
 
 # reference model
@@ -35,4 +37,24 @@ test: test-model
 ci:
 	bash .ci/run
 
-.PHONY: help test test-model cases ci
+# sign-off
+# Every level is rebuilt to GDS, the bank is signed off before the top, and the
+# project's own checks follow. Every step runs; the target fails if any failed.
+# The top's levels check reads the bank's run in $(BUILD)/signoff/lathe_bank.
+SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks
+
+signoff-lathe_bank: lathe_bank-backend
+	signoff run signoff/lathe_bank.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank
+
+signoff-lathe_gsu: lathe_gsu-backend
+	signoff run signoff/lathe_gsu.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu
+
+signoff: lathe_bank-backend lathe_gsu-backend
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
+
+.PHONY: help test test-model cases ci signoff signoff-lathe_bank signoff-lathe_gsu

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lathe_gsu/synth/lathe_gsu.v"
+def = "build/lathe_gsu/final.def"
+gds = "build/lathe_gsu/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -12,8 +14,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the routed bank, by its views and the sign-off run of its own GDS
 [[macro]]
 name = "lathe_bank"
+lef = "build/lathe_bank/views_routed/lathe_bank.lef"
+gds = "build/lathe_bank/final.gds"
+lib = { slow = "build/lathe_bank/views_routed/lathe_bank_ss.lib", typical = "build/lathe_bank/views_routed/lathe_bank_tt.lib", fast = "build/lathe_bank/views_routed/lathe_bank_ff.lib" }
 
 # modes
 [[mode]]

@@ -2,18 +2,22 @@ GSU_BUILD ?= $(BUILD)/lathe_gsu
 GSU_NETLIST ?= $(GSU_BUILD)/synth/lathe_gsu.v
 GSU_SDC ?= constraints/lathe_gsu_func.sdc
 BANK_VIEWS ?= $(BUILD)/lathe_bank/views
+BANK_ROUTED_VIEWS ?= $(BUILD)/lathe_bank/views_routed
+# The top is laid out on the routed bank's views; GSU_BANK_VIEWS=placed takes the placed bank's.
+GSU_BANK_VIEWS ?= routed
+gsu_bank_views := $(if $(filter placed,$(GSU_BANK_VIEWS)),$(BANK_VIEWS),$(BANK_ROUTED_VIEWS))
 OPENROAD ?= openroad
 
 gsu_flow := flow/lathe_gsu
 gsu_common := $(gsu_flow)/settings.tcl flow/common/libraries.tcl
-gsu_views := $(BANK_VIEWS)/lathe_bank.lef $(BANK_VIEWS)/lathe_bank_ss.lib $(BANK_VIEWS)/lathe_bank_ff.lib
+gsu_views := $(gsu_bank_views)/lathe_bank.lef $(gsu_bank_views)/lathe_bank_ss.lib $(gsu_bank_views)/lathe_bank_ff.lib
 gsu_floorplan_inputs := $(gsu_flow)/floorplan.tcl $(gsu_flow)/pins.tcl flow/common/scan_swap.tcl \
   $(gsu_common) $(gsu_views) $(GSU_NETLIST)
 gsu_pdn_inputs := $(gsu_flow)/pdn.tcl $(gsu_common) $(GSU_BUILD)/floorplan.odb
 gsu_place_inputs := $(gsu_flow)/place.tcl $(gsu_common) flow/common/constraints.tcl flow/common/checks.tcl \
   flow/common/report.tcl $(GSU_SDC) $(gsu_views) $(GSU_BUILD)/pdn.odb
 gsu_environment := GSU_BUILD=$(abspath $(GSU_BUILD)) GSU_NETLIST=$(abspath $(GSU_NETLIST)) \
-  GSU_SDC=$(abspath $(GSU_SDC)) BANK_VIEWS=$(abspath $(BANK_VIEWS))
+  GSU_SDC=$(abspath $(GSU_SDC)) BANK_VIEWS=$(abspath $(gsu_bank_views))
 
 # A stage runs again when the content of its inputs changes, not their dates: its
 # stamp holds their hashes and is rewritten only when they differ.

@@ -1,0 +1,160 @@
+source [file join [file dirname [info script]] settings.tcl]
+set stage cts
+
+read_db [file join $build place.odb]
+source [file join $common libraries.tcl]
+foreach corner $corners {
+  read_liberty -corner $corner [file join $bank_views ${bank_master}_$corner.lib]
+}
+source [file join $platform setRC.tcl]
+source [file join $common constraints.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform prices clock wires at about 51 ohm/um, nearly three times M5's, and the
+# trees are routed on M4 to M7.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# a buffer at each data input that drives more than buffers and banks
+# Sign-off counts a register at a port as logic too (ring_rst_n into its synchronizer).
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set logic 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_macro]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "cts: $port_buffers port buffers"
+# Setup repair takes out buffers that gain no time, which left ring_rst_n bare.
+if {$port_buffers > 0} {
+  set_dont_touch [get_cells port_buffer*]
+}
+
+# scan enable tree
+# The buffers that placement left on scan_en grew as chains, twenty deep. They go, and the
+# loads are split in halves by place until each part is small enough for one buffer,
+# level by level up to the port.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[tree_buffers [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
+}
+
+# remove_buffers with no names would strip every buffer of the design
+set scan_net [[$block findBTerm scan_en] getNet]
+set old_buffers [tree_buffers $scan_net]
+if {[llength $old_buffers] > 0} {
+  remove_buffers {*}$old_buffers
+}
+set level 0
+foreach {size cell} {24 BUFx4_ASAP7_75t_R 8 BUFx8_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R 8 BUFx16f_ASAP7_75t_R} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$scan_net getName]] -filter "direction == input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [$box xCenter] [$box yCenter]]
+  }
+  if {[llength $loads] <= 1} {
+    break
+  }
+  set parts [split_loads $loads $size]
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part] * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / double([llength $part] * $dbu)}]
+    insert_buffer -buffer_cell $cell -load_pins [lmap load $part {lindex $load 0}] -location [list $x $y] \
+      -buffer_name scan_enable_$level -net_name scan_enable_$level
+  }
+  puts "cts: scan_en level $level drives [llength $loads] loads from [llength $parts] $cell"
+  incr level
+}
+detailed_placement
+
+# Long wires of the tree get repeaters. The estimates leave out nets under case analysis,
+# so scan_en is freed for the repair, and the smaller buffers are barred to keep the
+# repeater chains short.
+set_dont_touch [get_cells scan_enable_*]
+unset_case_analysis [get_ports scan_en]
+set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx5_*}
+set_dont_use $small_buffers
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $small_buffers
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Setup repair takes out buffers that gain no time, and scan_en is constant in both
+# modes, so the whole tree stays dont_touch.
+set_dont_touch [get_cells [tree_buffers $scan_net]]
+estimate_parasitics -placement
+
+# trees of clk and ring_clk
+# The banks' models carry their own insertion delay, which the tree builder takes into
+# its balance, so each bank's clk pin is reached that much ahead of the top's registers.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
+
+# port budgets against the built trees
+set ::clock_tree_built 1
+source [file join $common constraints.tcl]
+estimate_parasitics -placement
+
+# setup, then hold at the fast corner
+# Hold is repaired with scan_en free, so that the shift paths from QN to SI are
+# padded too.
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+estimate_parasitics -placement
+
+source [file join $common checks.tcl]
+source [file join $common report.tcl]
+source [file join $common report_clock.tcl]
+
+write_db [file join $build cts.odb]
+write_def [file join $build cts.def]
+
+if {$worst_slack < $wns_limit} {
+  error [format "setup slack %.1f ps is below %.1f ps" $worst_slack $wns_limit]
+}
