@@ -842,7 +842,9 @@ registers to ``scan_out[i]``; chain 8 holds the ring domain. In shift mode
 ``scan_en`` is 1 and both clocks run at 10 ns. Every clock-gate enable is forced
 on while its domain's reset is active, and its test enable is ``scan_en``. The
 SRAM wrappers hold chip enable and write enable low during reset and while
-``scan_en`` is high.
+``scan_en`` is high. ``scan_en`` has its own buffer tree at each level (four
+levels at the top), kept by dont_touch so that timing repair leaves it whole,
+and every data input of each level has a buffer at its pin.
 
 Sizing
 ------

@@ -78,3 +78,13 @@ also holds 8,427 um2 of SRAM.
      - 0
      - 3,245
      - `Bank grid clear of the SRAM pin edges <bank-signoff-3.rst>`_
+   * - top-signoff-1
+     - lathe_gsu
+     - sign-off
+     - 0 (worst slack +206.6)
+     - 0
+     - +13.3 at FF
+     - 0
+     - 66 M4.S.2 in the banks (runs 1, 2), 0 (run 3)
+     - 3,645
+     - `Top sign-off on the routed bank <top-signoff-1.rst>`_
