@@ -85,6 +85,6 @@ also holds 8,427 um2 of SRAM.
      - 0
      - +13.3 at FF
      - 0
-     - 66 M4.S.2 in the banks (runs 1, 2), 0 (run 3)
+     - 66 M4.S.2 in the banks (runs 1, 2), 0 (runs 3, 4); run 4 SIGNOFF PASS
      - 3,645
      - `Top sign-off on the routed bank <top-signoff-1.rst>`_

@@ -16,3 +16,22 @@ lathe_bank,setup_slack_ns,0.105149
 lathe_bank,synth_cells,20066
 lathe_bank,timed_endpoints,15948
 lathe_bank,wire_length_um,205555
+lathe_gsu,bench_accumulates_per_100_cycles,400
+lathe_gsu,bench_lookup_latency_max_cycles,9
+lathe_gsu,bench_lookup_latency_min_cycles,9
+lathe_gsu,bench_lookups_per_100_cycles,800
+lathe_gsu,bench_sweep_entries_per_100_cycles,50
+lathe_gsu,cell_area_um2,3644.61
+lathe_gsu,core_area_um2,236598
+lathe_gsu,die_area_um2,238714
+lathe_gsu,excepted_endpoints,1876
+lathe_gsu,exceptions,22
+lathe_gsu,hold_slack_ns,0.013342
+lathe_gsu,lookup_latency_spread_cycles,0
+lathe_gsu,max_delays_ns,11.2195
+lathe_gsu,period_ns,1.2195
+lathe_gsu,power_mw,341.862
+lathe_gsu,setup_slack_ns,0.206635
+lathe_gsu,synth_cells,12831
+lathe_gsu,timed_endpoints,20478
+lathe_gsu,wire_length_um,412272

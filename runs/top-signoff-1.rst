@@ -27,8 +27,9 @@ merged into its GDS.
      - FAIL: record only, 29 checks passed
      - ``runs/signoff.csv`` had no row for the top
    * - 4
-     - see below
-     - the same layout, run with ``--record``
+     - SIGNOFF PASS, 29 checks passed
+     - the same layout, run with ``--record``; the figures are in
+       ``runs/signoff.csv``
 
 Before run 3, the ``scan_en`` tree (four levels, 293 buffers) was made
 dont_touch because setup repair had removed 58 of its buffers, and hold was
@@ -75,6 +76,26 @@ of which about 4,100 are hold buffers; 0% SLVT. Power 341.9 mW at the
 workload, of which 335.5 mW is the SRAMs. These slacks time the banks by
 their Liberty views, not flat.
 
+Flat timing
+-----------
+
+``make flat-timing slvt-lathe_bank slvt-lathe_gsu utilization`` on the final
+netlists and parasitics of bank-signoff-3 and of run 4 (each bank's SPEF read
+with its instance path, after the top's)::
+
+  func SS: worst setup slack 105.1 ps, worst hold slack 29.3 ps, 0 unannotated and 0 partly annotated nets
+  func FF: worst setup slack 407.4 ps, worst hold slack 13.3 ps, 0 unannotated and 0 partly annotated nets
+  shift SS: worst setup slack 4145.1 ps, worst hold slack 45.7 ps, 0 unannotated and 0 partly annotated nets
+  shift FF: worst setup slack 4569.0 ps, worst hold slack 13.4 ps, 0 unannotated and 0 partly annotated nets
+  PASS lathe_bank: SLVT share 0.00% (at most 32%)
+  PASS lathe_gsu: SLVT share 0.00% (at most 32%)
+  lathe_bank: utilization 54.19%, target 54.0% +-2.0
+  PASS bank utilization and channels
+
+The worst flat setup path lies inside a bank and equals the bank's own figure.
+The flat run reads the kit's Liberty as the flow does, while sign-off reads
+its own copy of the sequential libraries.
+
 Open points
 -----------
 
@@ -86,3 +107,15 @@ crosstalk on nets into or over the banks, which no limit asks for; a trial
 without it gave 4,100 fewer cells and 21 ps more setup slack, but it needs a
 command of the router alone and was not adopted. The VDD drop is 0.03 points
 under the top's share.
+
+Run 4 ended::
+
+  PASS  drc          3 of 3 items passed, 1700 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lathe_gsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make ir-sum`` on the reports of bank-signoff-3 and run 4::
+
+  VDD: lathe_bank 0.180% + lathe_gsu 1.474% = 1.654% (at most 3%)
+  VSS: lathe_bank 0.156% + lathe_gsu 1.412% = 1.568% (at most 3%)
+  PASS static IR drop over both levels at SS
