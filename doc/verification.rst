@@ -55,7 +55,7 @@ rate.
      - 51,509
    * - ``+test=adam``
      - Adam cases of ``tests/cases``, bit-exact after a sweep
-     - 56,877
+     - 57,615
    * - ``+test=registers``
      - every ring register, entry access, writes during a command, the
        refused command (O6, O7, L3, R1)
@@ -85,6 +85,15 @@ one spurious write after reset lands in an entry whose flag the reset has
 cleared, so no port shows it, and an inverted clock on one dirty-flag clock
 gate, which moves flag updates by half a cycle and changes no result in a
 simulation without delays. Both stay listed here as weaknesses.
+
+The bank's mutant run (``signoff run signoff/lathe_bank.toml --only
+bench,mutants``) caught 29 of the 30 mutants drawn over all modules and all 20
+in control logic. Two former survivors in the rounding stage of the Adam lane's
+variance adder, one on the far-path guard bit and one on the sticky bit of the
+BF16 rounding, are caught by the last two cases of ``adam.hex``, whose
+second-moment sums lie at a BF16 tie. The remaining survivor holds the reset
+gate of one parameter SRAM wrapper open, and no access reaches an SRAM during
+reset in a simulation without delays.
 
 Murphi models
 -------------

@@ -169,9 +169,28 @@ def adam_parameters(rng):
     ]
 
 
+# second moment sums at a bf16 tie, where the fp32 rounding decides the bf16 result
+# the bench writes case n to entry 71n + group, so these follow the random lines at
+# places that fall in bank 0, the bank that the bank's sign-off checks
+ADAM_TIES = [
+    # exact far differences (negative v) one below a tie with an odd bf16 fraction
+    (0, (0x3F2A1C35, 0x3B20, 0xAC8D, 0x3C8F0000), (0xBE9D3A11, 0xBA80, 0xA98D, 0xBB0F0000)),
+    # a sum just above a tie, and one just below that rounds onto it
+    (1, (0x3E4CCCCD, 0x3C10, 0x2C87, 0x3E180000), (0xBF0F5C29, 0xB9C0, 0x3481, 0xB8350000)),
+]
+
+
+def adam_line(group, first, second):
+    (p0, m0, v0, a0), (p1, m1, v1, a1) = first, second
+    param = join_param(p0, p1, m0, m1, v0, v1)
+    acc = a0 | (a1 << 32)
+    result = adam_entry(param, acc, *GROUPS[group])
+    return fields((group, 8), (param, 128), (acc, 64), (result, 128))
+
+
 def adam_cases(rng):
     lines = []
-    for group, (lr, eps, beta1, beta2) in enumerate(GROUPS):
+    for group in range(len(GROUPS)):
         specials = adam_parameters(rng)
         shift = (5 * group) % len(specials)
         slots = specials[shift:] + specials[:shift]
@@ -179,11 +198,11 @@ def adam_cases(rng):
             slots.append((normal32(rng, 110, 130), normal16(rng, 100, 122),
                           normal16(rng, 80, 115, 0), normal32(rng, 100, 125)))
         for case in range(16):
-            (p0, m0, v0, a0), (p1, m1, v1, a1) = slots[2 * case], slots[2 * case + 1]
-            param = join_param(p0, p1, m0, m1, v0, v1)
-            acc = a0 | (a1 << 32)
-            result = adam_entry(param, acc, lr, eps, beta1, beta2)
-            lines.append(fields((group, 8), (param, 128), (acc, 64), (result, 128)))
+            lines.append(adam_line(group, slots[2 * case], slots[2 * case + 1]))
+
+    for group, first, second in ADAM_TIES:
+        assert (71 * len(lines) + group) % 8 == 0, "a tie case left bank 0"
+        lines.append(adam_line(group, first, second))
     return lines
 
 

@@ -1469,7 +1469,7 @@ module lathe_gsu_tb;
   logic [47:0]  lookup_cases [64];
   logic [79:0]  accumulate_cases [256];
   logic [127:0] constant_cases [7];
-  logic [327:0] adam_cases [112];
+  logic [327:0] adam_cases [114];
   logic [799:0] sweep_twice_cases [4];
   logic [551:0] collision_cases [24];
 
@@ -1492,7 +1492,7 @@ module lathe_gsu_tb;
     $readmemh("tests/cases/sweep_twice.hex", sweep_twice_cases);
     $readmemh("tests/cases/collision.hex", collision_cases);
     if ($isunknown(lookup_cases[63]) || $isunknown(accumulate_cases[255]) || $isunknown(constant_cases[6]) ||
-        $isunknown(adam_cases[111]) || $isunknown(sweep_twice_cases[3]) || $isunknown(collision_cases[23]))
+        $isunknown(adam_cases[113]) || $isunknown(sweep_twice_cases[3]) || $isunknown(collision_cases[23]))
       fail("a case file under tests/cases is missing or short");
   endtask
 
