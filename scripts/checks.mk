@@ -19,7 +19,7 @@ ROUTED_BANK_DEF ?= $(BUILD)/lathe_bank/final.def
 # placed top
 PLACED_TOP_DEF ?= $(BUILD)/lathe_gsu/place.def
 # abstract of the bank that the top was placed with
-BANK_ABSTRACT ?= $(BUILD)/lathe_bank/views/lathe_bank.lef
+BANK_ABSTRACT ?= $(gsu_bank_views)/lathe_bank.lef
 # logs and timing reports of these checks
 LAYOUT_CHECKS_OUT ?= $(BUILD)/checks/layout
 
@@ -36,7 +36,7 @@ slvt-lathe_bank slvt-lathe_gsu: slvt-%:
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST_$*)
 
 # bank utilization on the routed bank, channels on the placed top
-utilization:
+utilization: $(ROUTED_BANK_DEF) $(PLACED_TOP_DEF) $(BANK_ABSTRACT)
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
 	ROUTED_BANK_DEF=$(ROUTED_BANK_DEF) PLACED_TOP_DEF=$(PLACED_TOP_DEF) BANK_ABSTRACT=$(BANK_ABSTRACT) \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/utilization.tcl > $(LAYOUT_CHECKS_OUT)/utilization.log 2>&1 \

@@ -35,6 +35,9 @@ lathe_gsu-$(1): $(GSU_BUILD)/$(1).odb
 endef
 $(foreach stage,floorplan pdn place,$(eval $(call gsu_stage,$(stage))))
 
+$(GSU_BUILD)/place.def: $(GSU_BUILD)/place.odb
+	@test -f $@ || { echo "$@ is missing; remove $< and place again"; exit 1; }
+
 # picture of the placed top
 # At the default width the viewer leaves out cells as small as the top's, so it is wider.
 $(GSU_BUILD)/placed.png: $(GSU_BUILD)/place.odb flow/common/image.tcl
