@@ -87,14 +87,15 @@ EQ_CLOCKS_lathe_bank = clk
 EQ_CLOCKS_lathe_gsu = clk ring_clk
 EQ_WALL ?= 3600
 
+# $(call equivalence_rule,LEVEL,FOLDER,NETLIST) proves NETLIST in FOLDER
 define equivalence_rule
-$(BUILD)/$(1)/eqcheck/result.txt: $$(EQ_NETLIST_$(1)) $$(RTL_FILES_$(1)) $(BUILD)/$(1)/synth/$(1).v \
+$(2)/result.txt: $(3) $$(RTL_FILES_$(1)) $(BUILD)/$(1)/synth/$(1).v \
     tools/eqcheck/job.yaml tools/eqcheck/drop_outputs.py
 	@rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$(GATESYN) ref --top $(1) $$(EQ_BOX_$(1)) $$(addprefix --lib ,$$(EQ_LIBS)) --remove-port scan_out \
 	  --threads $(THREADS) -o $$(@D)/in/reference.v --findings $$(@D)/in/findings.txt $$(RTL_FILES_$(1)) \
 	  > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
-	$(PYTHON) tools/eqcheck/drop_outputs.py $(1) scan_out < $$(EQ_NETLIST_$(1)) > $$(@D)/in/netlist.v
+	$(PYTHON) tools/eqcheck/drop_outputs.py $(1) scan_out < $(3) > $$(@D)/in/netlist.v
 	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
 	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$$(subst $$(space),$$(comma) ,$$(EQ_CLOCKS_$(1)))|' \
 	  -e 's|@CONTROL@|$$(if $$(word 2,$$(EQ_CLOCKS_$(1))),off,on)|' \
@@ -103,14 +104,13 @@ $(BUILD)/$(1)/eqcheck/result.txt: $$(EQ_NETLIST_$(1)) $$(RTL_FILES_$(1)) $(BUILD
 	cd $$(@D) && cd "$$$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$$$?; tail -n 5 eqcheck.log; echo "exit $$$$status" > result.part; \
 	  test $$$$status -eq 0 && mv result.part result.txt
-
-eqcheck-$(1): $(BUILD)/$(1)/eqcheck/result.txt
-equivalence-$(1): eqcheck-$(1)
 endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
-$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level),$(BUILD)/$(level)/eqcheck,$$(EQ_NETLIST_$(level)))))
+$(foreach level,$(LEVELS),$(eval eqcheck-$(level): $(BUILD)/$(level)/eqcheck/result.txt))
+$(foreach level,$(LEVELS),$(eval equivalence-$(level): eqcheck-$(level)))
 
 .PHONY: synth sim tools-check $(foreach level,$(LEVELS),eqcheck-$(level) equivalence-$(level))
 
