@@ -88,3 +88,14 @@ also holds 8,427 um2 of SRAM.
      - 66 M4.S.2 in the banks (runs 1, 2), 0 (runs 3, 4); run 4 SIGNOFF PASS
      - 3,645
      - `Top sign-off on the routed bank <top-signoff-1.rst>`_
+   * - make-signoff-1
+     - both
+     - ``make signoff`` from a clean checkout; both levels SIGNOFF PASS,
+       utilization check failed to read its input
+     - 0 (worst slack: bank +105.1, top +206.6)
+     - 0
+     - +15.4 bank, +13.3 top, at FF
+     - 0
+     - 0
+     - bank 3,225, top 3,645
+     - `make signoff from a clean checkout <make-signoff-1.rst>`_
