@@ -11,6 +11,7 @@ include flow/lathe_bank/flow.mk
 include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
 include flow/lathe_gsu/backend.mk
+include eco/eco.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
@@ -21,7 +22,8 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make lathe_bank-layout   bank floorplan, grid and placement, picture and floorplan check"
 	@echo "make model         Murphi models of the handshake and the accumulate pipeline"
-	@echo "make signoff       every level to GDS, the sign-off command at every level and the project's own checks"
+	@echo "make eco           the 850 MHz revision: timing ECO rounds on the routed 820 MHz levels"
+	@echo "make signoff       both revisions to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make ci            the checks that CI runs"
 
 # reference model
@@ -41,7 +43,8 @@ ci:
 # Every level is rebuilt to GDS, the bank is signed off before the top, and the
 # project's own checks follow. Every step runs; the target fails if any failed.
 # The top's levels check reads the bank's run in $(BUILD)/signoff/lathe_bank.
-SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks
+SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks \
+  lathe_bank-eco-equivalence lathe_gsu-eco-equivalence signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850
 
 signoff-lathe_bank: lathe_bank-backend
 	signoff run signoff/lathe_bank.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank
@@ -49,6 +52,20 @@ signoff-lathe_bank: lathe_bank-backend
 signoff-lathe_gsu: lathe_gsu-backend
 	signoff run signoff/lathe_gsu.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu
 
+# the 850 MHz revision, from the timing ECO
+signoff-lathe_bank-850: lathe_bank-eco
+	signoff run signoff/lathe_bank_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank-850
+
+signoff-lathe_gsu-850: lathe_gsu-eco
+	signoff run signoff/lathe_gsu_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu-850
+
+own-checks-850:
+	CLK_PERIOD=$(ECO_PERIOD) TIMING_EXTRA_SDC_func=eco/lathe_gsu_850.sdc $(MAKE) --no-print-directory own-checks \
+	  SIGNOFF_OUT_lathe_bank=$(BUILD)/signoff/lathe_bank-850 SIGNOFF_OUT_lathe_gsu=$(BUILD)/signoff/lathe_gsu-850 \
+	  ROUTED_BANK_DEF=$(ECO_BANK)/final.def LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-850
+
+# The ECO rounds read the 820 MHz sign-off's power reports, so the revision is built
+# by the steps that need it, after those runs.
 signoff: lathe_bank-backend lathe_gsu-backend
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -57,4 +74,5 @@ signoff: lathe_bank-backend lathe_gsu-backend
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-.PHONY: help test test-model cases ci signoff signoff-lathe_bank signoff-lathe_gsu
+.PHONY: help test test-model cases ci signoff signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
+  signoff-lathe_gsu-850 own-checks-850

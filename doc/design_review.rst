@@ -145,10 +145,11 @@ Limits, errors and mode changes
      - An ECO round may resize clock buffers or move SRAMs and still prove
        equivalent.
      - minor
-     - The clock network and SRAMs are dont_touch in every round; the ECO's
-       sign-off configuration freezes the clock tree, pins, outline and SRAM
-       placement.
-     - The ECO's sign-off configuration (not yet made).
+     - The clock network and SRAMs are dont_touch in every round, and a
+       round fails if it changed one; the revision's sign-off configurations
+       freeze ports, logic, clock tree, pins, pin order and outline.
+     - Round checks and sign-off ``frozen`` of the 850 MHz revision (run
+       eco850-1).
    * - L7
      - A ring reset clears the operands with the request, and the core can
        capture reset values during synchronizer lag.
@@ -195,7 +196,7 @@ Budgets
      - IR drop judged at TT reads about 20% below the drop at SS.
      - serious
      - Static IR is judged at SS, 0.63 V, 100 C.
-     - Sign-off ``ir`` at both levels (first full pass, not yet run).
+     - Sign-off ``ir`` at both levels (runs bank-signoff-3, top-signoff-1).
    * - B3
      - A 20% SLVT ceiling and a 45 ps repair margin contradicted each other.
      - minor
@@ -218,4 +219,4 @@ Budgets
      - minor
      - Bank insertion delay at most 200 ps at SS; the top's tree reaches each
        bank pin earlier by the bank's insertion delay.
-     - Flat timing across the hierarchy (first full pass, not yet run).
+     - Flat timing across the hierarchy (run top-signoff-1).

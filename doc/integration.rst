@@ -86,6 +86,32 @@ Views
 
 The hand-off views are the GDS, LEF, Liberty per corner, netlist, SPEF and
 SDC of both levels for both revisions, and the bank pin order that the bank's
-pin script writes. At this stage the flow reaches placement at both levels and
-writes the bank's LEF and Liberty from the placed bank; the routed views and
-the 850 MHz revision are not built yet.
+pin script writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 820 MHz revision
+     - 850 MHz revision
+   * - GDS, DEF, netlist and SPEF of the bank
+     - ``build/lathe_bank/final.*``
+     - ``build/eco850/lathe_bank/final.*``
+   * - LEF and Liberty of the bank (SS, FF, TT)
+     - ``build/lathe_bank/views_routed/``
+     - ``build/eco850/lathe_bank/views/``
+   * - GDS (banks merged), DEF, netlist and SPEF of the top
+     - ``build/lathe_gsu/final.*``
+     - ``build/eco850/lathe_gsu/final.*``
+   * - SDC
+     - ``constraints/LEVEL_MODE.sdc``
+     - the same, with ``CLK_PERIOD=1176.4`` and ``eco/LEVEL_850.sdc``
+   * - timing reports
+     - ``build/signoff/LEVEL/timing/``
+     - ``build/signoff/LEVEL-850/timing/``
+
+``make lathe_gsu-backend`` builds the 820 MHz views and ``make eco`` the
+850 MHz ones, after the 820 MHz sign-off runs, whose power reports the ECO
+rounds read. The 850 MHz layouts differ from the 820 MHz ones only in 69
+resized cells of the bank and 38 resized cells and one moved cell of the top
+(run eco850-1); floorplan, pins, SRAM placement and clock tree are the same.

@@ -854,3 +854,35 @@ first synthesis (run synth-1) to bring the engine nearest 209,000 cells, and is
 1: the engine then has about 174,000 cells (20,100 per bank and 12,800 of the
 top's own), against about 267,000 with two lanes. The planned size is
 corrected to these figures; the function is neither padded nor cut.
+
+850 MHz revision
+----------------
+
+The 850 MHz revision is made by timing ECO rounds on the routed 820 MHz
+databases of both levels, which make builds unchanged. Function, floorplan,
+pins, SRAM placement and the clock tree are frozen. A round may resize cells,
+swap cells between the RVT and LVT libraries, add buffers and move cells. It
+may touch at most 3% of a bank's instances and 5% of the top's, fill cells
+left out of both counts.
+
+Each round times its level at 1176.4 ps on the router's own extraction. It
+repairs setup where the slack at SS is under 20 ps, a margin against the
+differences to sign-off's extraction and to flat timing, and hold only where
+it misses, since the period does not move it. Clock nets, clock-tree cells and
+SRAMs are dont_touch. Both rounds then recover power down to the same setup
+margin, on the cells that drew most in the 820 MHz sign-off's workload, at
+most nine tenths of the round's share of instances. This is for the static
+drop at the top, which at 850 MHz sits at the banks' supply pins and grows
+with the banks' power. New and resized cells are then placed with every other
+cell held, the nets of changed or moved cells are routed again, and the rows
+are filled. A round fails when it changed a frozen object, touched more than
+its share, left a router or antenna violation, or ends with negative slack.
+It records the instances touched and the worst slacks before and after.
+
+The bank's round runs first, and its views at 850 MHz, one corner a session,
+are the top's. The setup uncertainty of ``clk`` stays at 36.6 ps, the 820 MHz
+figure, which the specification's limit sets as a least value; 3% of the
+shorter period would be 35.3 ps. Each round's netlist is proved equal to the
+RTL by the equivalence checker, and the revision's sign-off configurations
+compare its layout with the 820 MHz layout (ports, logic, clock tree, pins,
+pin order and outline).

@@ -97,5 +97,5 @@ also holds 8,427 um2 of SRAM.
      - +15.4 bank, +13.3 top, at FF
      - 0
      - 0
-     - bank 3,225, top 3,645
+     - bank 3,225, top 3,645 (sign-off cell area)
      - `make signoff from a clean checkout <make-signoff-1.rst>`_

@@ -21,6 +21,11 @@ if {$corner ni {SS FF}} {
   error "corner $corner is neither SS nor FF"
 }
 set sdc [readable [file join $root constraints lathe_gsu_$mode.sdc]]
+# a revision's own constraints, read after the mode's (TIMING_EXTRA_SDC_func and _shift)
+set extra_sdc {}
+if {[info exists ::env(TIMING_EXTRA_SDC_$mode)] && $::env(TIMING_EXTRA_SDC_$mode) ne ""} {
+  set extra_sdc [readable $::env(TIMING_EXTRA_SDC_$mode)]
+}
 set bank_netlist [readable [setting BANK_FINAL_NETLIST]]
 set top_netlist [readable [setting GSU_FINAL_NETLIST]]
 set bank_spef [readable [file join [setting BANK_PARASITICS] $corner.spef]]
@@ -108,6 +113,9 @@ foreach line [split $annotation "\n"] {
 # constraints of the mode on the built clock tree
 set ::clock_tree_built 1
 read_sdc $sdc
+foreach file $extra_sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # worst slack
