@@ -24,8 +24,11 @@ def drops(path, level):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
-    if report.get("name") != level:
-        fail(f"{path} is the report of {report.get('name')}, not {level}")
+    # a revision's run is named LEVEL-VARIANT
+    name = report.get("name") or ""
+    if name != level and not name.startswith(level + "-"):
+        fail(f"{path} is the report of {name or 'nothing'}, not {level}")
+    variant = name[len(level):]
     checks = report.get("checks", {})
 
     # one item a supply net: drop/NET, its text starting with the drop in percent
@@ -46,7 +49,7 @@ def drops(path, level):
     match = re.search(r"\bcorner (\S+)", totals[0]) if len(totals) == 1 else None
     if match is None or match.group(1) != CORNER:
         fail(f"{path} does not give the power at corner {CORNER}")
-    return found
+    return found, variant
 
 
 def main():
@@ -56,8 +59,10 @@ def main():
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="highest sum per rail in percent")
     args = parser.parse_args()
 
-    bank = drops(args.bank_report, "lathe_bank")
-    top = drops(args.top_report, "lathe_gsu")
+    bank, bank_variant = drops(args.bank_report, "lathe_bank")
+    top, top_variant = drops(args.top_report, "lathe_gsu")
+    if bank_variant != top_variant:
+        fail(f"the reports are of different revisions: lathe_bank{bank_variant} and lathe_gsu{top_variant}")
     if set(bank) != set(top):
         fail(f"the levels name different rails: lathe_bank {sorted(bank)}, lathe_gsu {sorted(top)}")
 
