@@ -99,3 +99,14 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 3,225, top 3,645 (sign-off cell area)
      - `make signoff from a clean checkout <make-signoff-1.rst>`_
+   * - eco850-1
+     - both, 850 MHz
+     - ECO rounds and sign-off; bank SIGNOFF PASS, top SIGNOFF OPEN on IR
+       (VDD 1.502% of 1.5%)
+     - 0 (worst slack: bank +57.5, top +144.2)
+     - 0
+     - +14.1 bank, +13.3 top, at FF
+     - 0
+     - 0
+     - bank 3,224, top 3,643 (sign-off cell area)
+     - `850 MHz timing ECO, first rounds <eco850-1.rst>`_
