@@ -175,3 +175,11 @@ Equivalence
 equal to the RTL with ``scan_en`` held at 0 and the scan outputs removed from
 both sides; it takes about 7 s and fails (exit 1) on a netlist with one gate
 swapped. It runs in CI.
+
+``make lathe_bank-eco-equivalence`` and ``make lathe_gsu-eco-equivalence``
+prove the netlist of each 850 MHz ECO round equal to the RTL in the same way,
+the top with its banks as black boxes. Both proofs passed on the rounds of run
+eco850-1. Sign-off's ``frozen`` and ``equiv`` checks of the 850 MHz
+configurations then compare the round's layout with the 820 MHz layout and the
+synthesized netlist. The scan shift and four-state reset checks run on the
+placed netlists only, which the rounds do not change.
