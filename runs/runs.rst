@@ -110,3 +110,15 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 3,224, top 3,643 (sign-off cell area)
      - `850 MHz timing ECO, first rounds <eco850-1.rst>`_
+   * - make-signoff-2
+     - both, both revisions
+     - ``make signoff`` from a clean checkout, every step passed; 820 MHz
+       SIGNOFF PASS at both levels, 850 MHz bank PASS, top OPEN on IR
+     - 0 (worst slack: 820 MHz bank +105.1, top +206.6; 850 MHz bank
+       +57.5, top +144.2)
+     - 0
+     - +13.3 or more at FF, both revisions
+     - 0
+     - 0
+     - as runs make-signoff-1 and eco850-1
+     - `make signoff with both revisions <make-signoff-2.rst>`_
