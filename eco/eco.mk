@@ -114,9 +114,9 @@ $(ECO_GSU)/final.gds: $(ECO_GSU)/stamps/gds.sha256
 	  || { rm -f $@; tail -n 20 $(ECO_GSU)/gds.log; exit 1; }
 
 # each round's netlist proved equal to the RTL, as the frozen netlist is
-$(foreach level,lathe_bank lathe_gsu,$(eval $(call equivalence_rule,$(level),$(ECO_BUILD)/$(level)/eqcheck,$(ECO_BUILD)/$(level)/final.v)))
-lathe_bank-eco-equivalence: $(ECO_BANK)/eqcheck/result.txt
-lathe_gsu-eco-equivalence: $(ECO_GSU)/eqcheck/result.txt
+$(foreach level,lathe_bank lathe_gsu,$(eval $(call equivalence_rule,$(level),$(ECO_BUILD)/$(level)/equivalence,$(ECO_BUILD)/$(level)/final.v)))
+lathe_bank-eco-equivalence: $(ECO_BANK)/equivalence/result.txt
+lathe_gsu-eco-equivalence: $(ECO_GSU)/equivalence/result.txt
 
 lathe_bank-eco: $(ECO_BANK)/final.gds $(eco_bank_views)
 lathe_gsu-eco: $(ECO_GSU)/final.gds
