@@ -49,7 +49,7 @@ Targets
    * - routing layers
      - bank M1 to M6, top M1 to M7
    * - static IR drop
-     - 3% per rail, shared as 1.5% in the bank and 1.5% in the top
+     - 3% per rail, shared as 1.0% in the bank and 2.0% in the top
 
 Ports
 -----
@@ -729,6 +729,11 @@ registers between and east of them.
    * - channels between columns, between rows
      - 11.88, 10.80 um
 
+The outlines were fixed at RTL freeze as goals on the die area: the bank at
+22,000 to 22,430 um2 (54% utilization at the frozen netlist's area) and the top
+at most 238,800 um2. The routed bank measures 188.136 x 118.8 um (22,350.6 um2)
+and the top 443.394 x 538.38 um (238,714 um2), run make-signoff-2.
+
 Power grid
 ~~~~~~~~~~
 
@@ -737,8 +742,12 @@ that also cross the SRAMs and reach their M4 supply stripes, and supply pins on
 the M6 straps. The top uses M1 to M7: rails and M5 and M6 straps in the strips
 and channels, and M7 vertical straps over the whole die joined to the banks'
 M6 pins, with its supply pins on M7. The 3% static drop limit per rail is
-shared as 1.5% in the bank and 1.5% in the top, at SS with the workload's
-power and the SRAMs at 3.0 mW (256x128) and 1.8 mW (256x64).
+shared as 1.0% in the bank and 2.0% in the top, at SS with the workload's
+power and the SRAMs at 3.0 mW (256x128) and 1.8 mW (256x64). The top has the
+larger share because its grid carries the current of all eight banks across
+the die, while a bank feeds only its own cells and SRAMs from straps a few
+microns away. The drops of the two levels add, so the engine's own drop is
+their sum, measured from its M7 supply pins.
 
 Clocks and resets
 -----------------

@@ -8,6 +8,8 @@ import re
 import sys
 
 LIMIT_PCT = 3.0
+# each level's share of the limit
+SHARE_PCT = {"lathe_bank": 1.0, "lathe_gsu": 2.0}
 CORNER = "SS"
 
 
@@ -69,7 +71,12 @@ def main():
     findings = []
     for rail in sorted(bank):
         total = bank[rail] + top[rail]
-        print(f"{rail}: lathe_bank {bank[rail]:.3f}% + lathe_gsu {top[rail]:.3f}% = {total:.3f}% (at most {args.limit:g}%)")
+        print(f"{rail}: lathe_bank {bank[rail]:.3f}% (share {SHARE_PCT['lathe_bank']:.1f}%)"
+              f" + lathe_gsu {top[rail]:.3f}% (share {SHARE_PCT['lathe_gsu']:.1f}%)"
+              f" = {total:.3f}% (at most {args.limit:g}%)")
+        for level, drop in (("lathe_bank", bank[rail]), ("lathe_gsu", top[rail])):
+            if drop > SHARE_PCT[level]:
+                findings.append(f"{rail} drops {drop:.3f}% in {level}, more than its share of {SHARE_PCT[level]:.1f}%")
         if total > args.limit:
             findings.append(f"{rail} drops {total:.3f}% over both levels, more than {args.limit:g}%")
     if findings:

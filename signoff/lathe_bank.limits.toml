@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 48000
 
+# static drop: the bank's share of 3% per rail, the top has 2.0%
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -27,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 22000
+max = 22430

@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 34000
 
+# static drop: the top's share of 3% per rail, the bank has 1.0%
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -121,3 +122,8 @@ max = 11
 figure = "lookup_latency_spread_cycles"
 value = "bench_max_lookup_latency_max_cycles - bench_min_lookup_latency_min_cycles"
 max = 0
+
+# outline from the banks, 12 um channels and the strips, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 238800

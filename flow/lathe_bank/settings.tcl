@@ -68,7 +68,7 @@ set pin_depth 0.5
 set rail_width 0.018
 set rail_pitch 0.54
 # Most of the static drop is in the rails between M5 straps: at a pitch of 2.7 um
-# the placed bank read 1.54% on VSS, over its 1.5% share.
+# the placed bank read 1.54% on VSS.
 # The offset keeps every M5 strap at least 0.1 um from the ends of the srams'
 # M4 supply stripes at their pin edges, where a via's M4 stood 36 nm from the
 # router's wires onto the pins (M4.S.2); pdn.tcl checks it.
@@ -78,7 +78,7 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set supply_voltage 0.63
 set sram_power(fakeram_256x128) 3.0e-3
 set sram_power(fakeram_256x64) 1.8e-3
-set ir_limit_pct 1.5
+set ir_limit_pct 1.0
 
 # scan
 set scan_chains 2
