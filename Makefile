@@ -61,6 +61,7 @@ signoff-lathe_gsu-850: lathe_gsu-eco
 
 own-checks-850:
 	CLK_PERIOD=$(ECO_PERIOD) TIMING_EXTRA_SDC_func=eco/lathe_gsu_850.sdc $(MAKE) --no-print-directory own-checks \
+	  INSERTION_EXTRA_SDC=eco/lathe_bank_850.sdc \
 	  SIGNOFF_OUT_lathe_bank=$(BUILD)/signoff/lathe_bank-850 SIGNOFF_OUT_lathe_gsu=$(BUILD)/signoff/lathe_gsu-850 \
 	  ROUTED_BANK_DEF=$(ECO_BANK)/final.def LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-850
 

@@ -29,7 +29,7 @@ OPENROAD ?= openroad
 STA ?= sta
 THREADS ?= 8
 
-own_checks := slvt-lathe_bank slvt-lathe_gsu utilization ir-sum flat-timing
+own_checks := slvt-lathe_bank slvt-lathe_gsu utilization ir-sum flat-timing insertion-delay
 
 # SLVT share of each level's final netlist
 slvt-lathe_bank slvt-lathe_gsu: slvt-%:
@@ -46,6 +46,17 @@ utilization: $(ROUTED_BANK_DEF) $(PLACED_TOP_DEF) $(BANK_ABSTRACT)
 # static IR drop of both levels per rail
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_REPORT_lathe_bank) $(SIGNOFF_REPORT_lathe_gsu)
+
+# the bank's clock insertion delay at SS on its final layout
+# INSERTION_EXTRA_SDC names a revision's own constraints, read after the bank's.
+INSERTION_EXTRA_SDC ?=
+insertion-delay:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	INSERTION_NETLIST=$(FINAL_NETLIST_lathe_bank) INSERTION_SPEF=$(PARASITICS_lathe_bank)/SS.spef \
+	  INSERTION_EXTRA_SDC=$(INSERTION_EXTRA_SDC) INSERTION_REPORT=$(LAYOUT_CHECKS_OUT)/insertion_delay.txt \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/insertion_delay.tcl > $(LAYOUT_CHECKS_OUT)/insertion_delay.log 2>&1; \
+	  status=$$?; grep -v -e '^Warning' $(LAYOUT_CHECKS_OUT)/insertion_delay.log | tail -n 6; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS insertion delay' $(LAYOUT_CHECKS_OUT)/insertion_delay.log; then exit 1; fi
 
 # flat timing, one session for each mode and corner
 # Every session runs, and the target fails after the last one if any failed.
@@ -74,4 +85,4 @@ flat-timing:
 own-checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(own_checks)
 
-.PHONY: own-checks utilization ir-sum flat-timing slvt-lathe_bank slvt-lathe_gsu
+.PHONY: own-checks utilization ir-sum flat-timing insertion-delay slvt-lathe_bank slvt-lathe_gsu
