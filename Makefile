@@ -12,6 +12,7 @@ include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
 include flow/lathe_gsu/backend.mk
 include eco/eco.mk
+include flow/views.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
@@ -23,6 +24,8 @@ help:
 	@echo "make lathe_bank-layout   bank floorplan, grid and placement, picture and floorplan check"
 	@echo "make model         Murphi models of the handshake and the accumulate pipeline"
 	@echo "make eco           the 850 MHz revision: timing ECO rounds on the routed 820 MHz levels"
+	@echo "make views         hand-off views of both levels and both revisions in build/views"
+	@echo "make pin-order     the committed bank pin order against the floorplan and both routed LEFs"
 	@echo "make signoff       both revisions to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make ci            the checks that CI runs"
 
@@ -44,7 +47,7 @@ ci:
 # project's own checks follow. Every step runs; the target fails if any failed.
 # The top's levels check reads the bank's run in $(BUILD)/signoff/lathe_bank.
 SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks \
-  lathe_bank-eco-equivalence lathe_gsu-eco-equivalence signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850
+  lathe_bank-eco-equivalence lathe_gsu-eco-equivalence signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 views pin-order
 
 signoff-lathe_bank: lathe_bank-backend
 	signoff run signoff/lathe_bank.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank

@@ -1,21 +1,209 @@
 Integration notes
 =================
 
-Lathe-GSU is delivered as the hardened top ``lathe_gsu`` with its eight
-``lathe_bank`` partitions inside. The chip carries four engines. This page
-says what the chip must provide around each one.
+Lathe-GSU is delivered as the hardened top ``lathe_gsu``, 443.394 x 538.38 um,
+with eight copies of the hardened partition ``lathe_bank`` (188.136 x 118.8 um)
+placed inside it as ``u_bank0`` to ``u_bank7``. The chip places four engines.
+Two revisions are built: the 820 MHz layout and the 850 MHz layout made from
+it by timing ECO. Both have the same outline, pins and abstracts.
 
-Clocks and resets
------------------
+Every figure below is taken from the layouts of run make-signoff-2 and from
+the views that ``make views`` writes from them.
 
-``clk`` runs at 820 MHz for the first revision and 850 MHz for the second.
-``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Both enter on the
-north edge. In shift mode both run at 10 ns.
+Ports
+-----
+
+Signal pins are 0.5 um deep and as wide as their layer's wires. Positions are
+pin centers in um from the engine's lower left corner. Order is counted from
+the south end of the west and east edges and from the west end of the north
+and south edges. The placement comes from ``flow/lathe_gsu/pins.tcl`` and was
+read back from the routed abstract, which is the same in both revisions.
+
+.. list-table:: Engine pins
+   :header-rows: 1
+
+   * - edge, layer
+     - pins, pitch
+     - order
+     - span
+   * - west, M4
+     - 384, 0.192 um
+     - lane 0 to lane 7, each lane ``n`` as ``req_valid[n]``,
+       ``req_data[46n]`` to ``req_data[46n+45]``, ``req_ready[n]``
+     - y = 232.428 to 305.964; lane ``n`` starts at 232.428 + 9.216 ``n``
+   * - east, M4
+     - 264, 0.192 um
+     - lane 0 to lane 7, each lane ``n`` as ``feat_valid[n]``,
+       ``feat_data[32n]`` to ``feat_data[32n+31]``
+     - y = 243.948 to 294.444; lane ``n`` starts at 243.948 + 6.336 ``n``
+   * - north, M5
+     - 101, 0.192 um
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[45]``, ``ring_id[0]``,
+       ``ring_id[1]``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_out_ready``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[45]``
+     - x = 211.884 to 231.276
+   * - south, M5
+     - 19
+     - see the table of scan pins
+     - x = 76.716 to 371.916
+
+.. list-table:: Engine pins on the north edge near the clocks
+   :header-rows: 1
+
+   * - pin
+     - x
+   * - ``ring_id[1]``
+     - 221.100
+   * - ``rst_n``
+     - 221.388
+   * - ``clk``
+     - 221.580
+   * - ``ring_clk``
+     - 221.772
+   * - ``ring_rst_n``
+     - 221.964
+   * - ``ring_out_ready``
+     - 222.252
+
+.. list-table:: Engine scan pins, south edge, M5
+   :header-rows: 1
+
+   * - pins, west to east
+     - x
+   * - ``scan_in[0]``, ``[2]``, ``[4]``, ``[6]``
+     - 76.716, 77.100, 77.484, 77.868
+   * - ``scan_out[0]``, ``[2]``, ``[4]``, ``[6]``
+     - 170.748, 171.132, 171.516, 171.900
+   * - ``scan_in[8]``, ``scan_en``, ``scan_out[8]``
+     - 224.124, 224.316, 224.508
+   * - ``scan_in[1]``, ``[3]``, ``[5]``, ``[7]``
+     - 276.732, 277.116, 277.500, 277.884
+   * - ``scan_out[1]``, ``[3]``, ``[5]``, ``[7]``
+     - 370.764, 371.148, 371.532, 371.916
+
+Bank pins
+~~~~~~~~~
+
+The bank's pin order is fixed for both revisions and listed pin by pin in
+``doc/lathe_bank_pin_order.txt``. The bank's floorplan stage writes the list
+from ``flow/lathe_bank/pins.tcl``, and ``make pin-order`` fails if the
+committed list differs from the floorplan's or from the routed bank's LEF of
+either revision.
+
+.. list-table:: Bank pins
+   :header-rows: 1
+
+   * - edge, layer
+     - pins, pitch
+     - order
+     - span
+   * - west, M4
+     - 121, 0.576 um
+     - ``sts_data[0]`` to ``[31]``, ``sts_busy``, ``cmd_data[0]`` to ``[31]``,
+       ``cmd_addr[0]`` to ``[3]``, ``cmd_op[0]``, ``cmd_op[1]``, ``cmd_valid``,
+       ``rst_n``, ``clk``, ``req_valid``, ``req_opcode``, ``req_lane[0]`` to
+       ``[2]``, ``req_entry[0]`` to ``[9]``, ``req_grad[0]`` to ``[31]``
+     - y = 17.340 to 86.460, ``clk`` at 59.388
+   * - east, M4
+     - 36, 0.576 um
+     - ``rsp_valid``, ``rsp_lane[0]`` to ``[2]``, ``rsp_feature[0]`` to ``[31]``
+     - y = 49.308 to 69.468
+   * - south, M5
+     - 5
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_en``, ``scan_in[1]``,
+       ``scan_out[1]``
+     - x = 47.052, 47.628, 94.092, 141.084, 141.660
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, 820 MHz revision
+     - func, 850 MHz revision
+     - shift
+   * - ``clk``
+     - 1219.5 ps
+     - 1176.4 ps
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+
+``ring_clk`` is asynchronous to ``clk``. Both enter on the north edge.
+
+The engine's Liberty gives the insertion delay from each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The table lists the rising
+edge at an input transition of 20 ps, from the models that ``make views`` wrote
+for the 820 MHz revision. The 850 MHz models differ by at most 0.2 ps.
+
+.. list-table:: Insertion delay at the engine's clock pins (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``ring_clk`` min
+     - ``ring_clk`` max
+   * - SS
+     - 397.5
+     - 500.2
+     - 112.8
+     - 129.4
+   * - TT
+     - 306.2
+     - 396.1
+     - 85.9
+     - 100.0
+   * - FF
+     - 254.6
+     - 335.8
+     - 70.0
+     - 83.0
+
+The port budgets count from the mean clock arrival at the engine's registers,
+which sign-off measured in run make-signoff-2.
+
+.. list-table:: Mean clock arrival at the engine's registers (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``ring_clk``
+   * - SS
+     - 452.7
+     - 138.9
+   * - TT
+     - 349.2
+     - 102.5
+   * - FF
+     - 290.9
+     - 82.6
+
+The chip's tree must reach each engine's ``clk`` pin earlier than the chip's
+own registers at that engine's ports by the mean arrival above, so that the
+four engines' ``clk`` pins are balanced to each other and to the chip's logic.
+Any error in this balance is taken from the chip's share of the port budgets.
+
+On ``ring_clk`` the engines exchange frames directly, so the skew between two
+neighbours on the ring sets a hold limit. The FF model gives at least 115.0 ps
+from ``ring_clk`` to any ``ring_out_*`` pin and at most 68.4 ps of hold at any
+``ring_in_*`` pin. With the 8 ps hold uncertainty of the constraints, the
+``ring_clk`` pin of the receiving engine must be reached no more than 38 ps
+after that of the sending engine. The wire between them only adds margin.
+Setup is far from binding at 10 ns.
+
+Resets
+------
 
 ``rst_n`` must stay low for at least 64 ``clk`` cycles and ``ring_rst_n`` for
 at least 8 ``ring_clk`` cycles, with both clocks running. Either reset may be
 asserted alone or together with the other, at any time. The engine
-synchronizes both itself.
+synchronizes both itself, each with three flops in its own domain. The
+specification (section Clocks and resets) derives both lengths.
 
 Ring
 ----
@@ -32,10 +220,10 @@ Requests and features
 ---------------------
 
 The eight request lanes are valid/ready links and may be driven by
-independent sources. ``feat_valid`` has no ready: the receiver takes every
-response in the cycle it appears. Lookup latency is 9 cycles when the lookup is
-granted at once, and grows by each cycle that it waits; see the Lathe-GSU
-interface, section Feature lanes.
+independent sources. ``feat_valid`` has no ready, so the receiver must take
+every response in the cycle it appears. Lookup latency is 9 cycles when the
+lookup is granted at once, and grows by each cycle that it waits (Lathe-GSU
+interface, section Feature lanes).
 
 Port budgets
 ------------
@@ -68,50 +256,175 @@ assume a BUFx4_ASAP7_75t_R driver and a 10 fF load.
 Test
 ----
 
-The engine has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 7 are in the ``clk`` domain and chain 8 in the ``ring_clk`` domain. The
-scan flops have only an inverting output, so each chain inverts or not by its
-length; the hand-off netlist gives the order. ``scan_en`` high selects shift
-for both domains.
+``scan_en`` high selects shift for both domains, with both clocks at 10 ns.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are in
+the ``clk`` domain and pass through both chains of bank ``i``, and chain 8 is
+the ring domain. The scan flops have only an inverting output, so a chain
+inverts or not by the inverters along it. The table was traced with
+``scripts/scan_chains.py`` in the final netlists of both revisions, which agree.
+The placed netlists of run make-signoff-2's scan check give the same flop
+counts and polarities.
+
+.. list-table:: Engine scan chains
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+     - made of
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2 to 7
+     - clk
+     - 3,967 each
+     - 2 x 1,756 in bank ``i``, 455 in the top
+     - inverted
+   * - 1
+     - clk
+     - 3,962
+     - 2 x 1,756 in bank 1, 450 in the top
+     - true
+   * - 8
+     - ring_clk
+     - 939
+     - top only
+     - inverted
+
+A bank has two chains of 1,756 flops each, both true.
 
 Power
 -----
 
-The top's supply pins are on M7 vertical straps over the whole die. The static
-drop inside the engine is held to 1.5% of the supply per rail at SS, 0.63 V,
-100 C, so the chip's grid has the other 1.5% of the 3% limit.
+The engine's supply pins are vertical M7 straps, 0.544 um wide. VDD has 41
+straps at x = 8.208 + 10.8 ``k`` and VSS 41 straps at x = 2.808 + 10.8 ``k``,
+for ``k`` of 0 to 40, each from y = 1.071 to 537.309, with x at the strap's
+west edge. VSS has one more strap at x = 222.080, from y = 6.849 to 525.537.
+
+The current per rail is the sign-off power at SS divided by 0.63 V. The power
+is that of the workload in the func mode, with every bank counted at the power
+of its own sign-off run.
+
+.. list-table:: Supply current
+   :header-rows: 1
+
+   * - revision
+     - power at SS
+     - current in VDD and in VSS
+     - source
+   * - 820 MHz
+     - 341.9 mW
+     - 542.6 mA
+     - ``build/signoff/lathe_gsu/report.json``, run make-signoff-2
+   * - 850 MHz
+     - 348.4 mW
+     - 553.1 mA
+     - ``build/signoff/lathe_gsu-850/report.json``, run make-signoff-2
+
+The specification's static drop limit is 3% per rail over the engine, shared
+as 1.0% in the bank and 2.0% in the top. The engine's own drop is the sum of
+the two, measured from its M7 pins. The chip's grid must therefore deliver the
+nominal 0.63 V at the engine's M7 pins, and its own drop up to those pins is
+outside the engine's 3%.
+
+.. list-table:: Static drop at SS, run make-signoff-2 (% of 0.63 V)
+   :header-rows: 1
+
+   * - revision, rail
+     - bank
+     - top
+     - engine
+   * - 820 MHz, VDD
+     - 0.180
+     - 1.474
+     - 1.654
+   * - 820 MHz, VSS
+     - 0.156
+     - 1.412
+     - 1.568
+   * - 850 MHz, VDD
+     - 0.187
+     - 1.502
+     - 1.689
+   * - 850 MHz, VSS
+     - 0.162
+     - 1.439
+     - 1.601
 
 Views
 -----
 
-The hand-off views are the GDS, LEF, Liberty per corner, netlist, SPEF and
-SDC of both levels for both revisions, and the bank pin order that the bank's
-pin script writes.
+``make views`` writes the hand-off views of both levels into one folder per
+revision, ``build/views/820/`` and ``build/views/850/``, each holding
+``lathe_bank/`` and ``lathe_gsu/``. It builds any layout or view that is
+missing first.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - 820 MHz revision
-     - 850 MHz revision
-   * - GDS, DEF, netlist and SPEF of the bank
-     - ``build/lathe_bank/final.*``
-     - ``build/eco850/lathe_bank/final.*``
-   * - LEF and Liberty of the bank (SS, FF, TT)
-     - ``build/lathe_bank/views_routed/``
-     - ``build/eco850/lathe_bank/views/``
-   * - GDS (banks merged), DEF, netlist and SPEF of the top
-     - ``build/lathe_gsu/final.*``
-     - ``build/eco850/lathe_gsu/final.*``
-   * - SDC
-     - ``constraints/LEVEL_MODE.sdc``
-     - the same, with ``CLK_PERIOD=1176.4`` and ``eco/LEVEL_850.sdc``
-   * - timing reports
-     - ``build/signoff/LEVEL/timing/``
-     - ``build/signoff/LEVEL-850/timing/``
+   * - file in ``build/views/REVISION/LEVEL/``
+     - content
+   * - ``LEVEL.gds``
+     - layout, for ``lathe_gsu`` with the banks merged in
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model at SS, TT and FF
+   * - ``LEVEL.v``
+     - final netlist, without fill and tap cells
+   * - ``LEVEL.spef``
+     - parasitics of the routed level
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode for the revision's period
 
-``make lathe_gsu-backend`` builds the 820 MHz views and ``make eco`` the
-850 MHz ones, after the 820 MHz sign-off runs, whose power reports the ECO
-rounds read. The 850 MHz layouts differ from the 820 MHz ones only in 69
-resized cells of the bank and 38 resized cells and one moved cell of the top
-(run eco850-1); floorplan, pins, SRAM placement and clock tree are the same.
+Each timing model is written in a session of its own, one corner loaded, so
+that the fast model does not take the slow clock-to-output. The engine's
+models read the banks' models of the same corner and keep both clocks. The
+models are written without the port drivers, which would otherwise add their
+delay to every arc, and with ``scan_en`` free, so that the scan ports keep
+their checks for the shift mode. They leave out the constraints' exceptions
+that name an end point (the bounded crossings between ``clk`` and
+``ring_clk``), so they can be tighter than sign-off there.
+
+The SRAMs have a typical timing view only, which every corner reads. Every
+Liberty figure of a path through an SRAM is therefore an estimate at SS and
+FF, although the constraints derate the SRAMs by 10% in place of 5%.
+
+The SDC files are the mode's constraints as the layout read them, written out
+again with every value resolved. The clocks are propagated, and each input and
+output delay refers to the clock pin of the level's register nearest the
+mean arrival (``-reference_pin``). The 850 MHz func constraints add
+``eco/LEVEL_850.sdc`` and take ``CLK_PERIOD=1176.4``.
+
+Revisions
+---------
+
+The 850 MHz revision was made by one ECO round at each level on the routed
+820 MHz databases (run eco850-1). It resized 69 cells of the bank and 38 cells
+of the top and moved one cell of the top. Floorplan, pins, SRAM placement and
+clock tree are unchanged, and the LEF files of both levels are identical
+between the revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 820 MHz
+     - 850 MHz
+   * - ``clk`` period, func
+     - 1219.5 ps
+     - 1176.4 ps
+   * - ``clk`` setup uncertainty, func
+     - 36.6 ps
+     - 36.6 ps
+   * - engine power at SS
+     - 341.9 mW
+     - 348.4 mW
+   * - bank power at SS
+     - 41.93 mW
+     - 42.73 mW
+   * - sign-off in run make-signoff-2
+     - SIGNOFF PASS at both levels
+     - bank SIGNOFF PASS, top SIGNOFF OPEN on its static drop against the
+       top's share of 1.5% that applied then
+
+The 850 MHz views are built only after the 820 MHz sign-off runs, because the
+ECO rounds read their power reports.
