@@ -77,7 +77,7 @@ sim: $(BUILD)/sim/sim.log
 # It refuses paths through the build link, so the job runs in the real folder.
 EQ_NETLIST_lathe_bank ?= $(BUILD)/lathe_bank/place.v
 EQ_NETLIST_lathe_gsu ?= $(BUILD)/lathe_gsu/place.v
-EQ_LIBS = $(foreach vt,R L,$(foreach group,SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz \
+EQ_LIBS = $(foreach vt,R L SL,$(foreach group,SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -108,6 +108,36 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# A round's netlist is proved against the frozen netlist of its level: registers
+# paired by name, every port compared and scan_en left free, macros at their pins.
+# $(call netlist_equivalence_rule,LEVEL,FOLDER,REFERENCE,NETLIST,MACRO_LIBS)
+define netlist_equivalence_rule
+$(2)/result.txt: $(3) $(4) $(5)
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	cp $(3) $$(@D)/in/reference.v
+	cp $(4) $$(@D)/in/netlist.v
+	cd $$(@D) && cd "$$$$(pwd -P)" && $(EQCHECK) in/reference.v in/netlist.v --top $(1) \
+	  $$(addprefix --lib ,$$(EQ_LIBS) $(abspath $(5))) --paired $$(addprefix --clock ,$$(EQ_CLOCKS_$(1))) \
+	  --threads $(THREADS) --wall $(EQ_WALL) --report report.json --log eqcheck_detail.log > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -n 5 eqcheck.log; echo "exit $$$$status" > result.part; \
+	  test $$$$status -eq 0 && mv result.part result.txt
+
+# The same proof must fail on the netlist with its first AND2 turned into an OR2,
+# with exit 1 (not equivalent), not 2 (no answer).
+$(2)/fault/result.txt: $(3) $(4) $(5)
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	cp $(3) $$(@D)/in/reference.v
+	sed '0,/ AND2x2_ASAP7_75t_\([RL]\) /s// OR2x2_ASAP7_75t_\1 /' $(4) > $$(@D)/in/netlist.v
+	@! cmp -s $(4) $$(@D)/in/netlist.v || { echo "no AND2x2 cell to change in $(4)"; exit 1; }
+	@diff $(4) $$(@D)/in/netlist.v | tee $$(@D)/change.txt
+	cd $$(@D) && cd "$$$$(pwd -P)" && $(EQCHECK) in/reference.v in/netlist.v --top $(1) \
+	  $$(addprefix --lib ,$$(EQ_LIBS) $(abspath $(5))) --paired $$(addprefix --clock ,$$(EQ_CLOCKS_$(1))) \
+	  --threads $(THREADS) --wall $(EQ_WALL) --report report.json --log eqcheck_detail.log > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -n 6 eqcheck.log; echo "exit $$$$status" > result.part; \
+	  test $$$$status -eq 1 && grep -q '^NOT-EQUIVALENT' eqcheck.log && mv result.part result.txt
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level),$(BUILD)/$(level)/eqcheck,$$(EQ_NETLIST_$(level)))))
 $(foreach level,$(LEVELS),$(eval eqcheck-$(level): $(BUILD)/$(level)/eqcheck/result.txt))
 $(foreach level,$(LEVELS),$(eval equivalence-$(level): eqcheck-$(level)))
