@@ -11,10 +11,12 @@ eco_platform := $(FLOW_HOME)/platforms/asap7
 eco_scripts := eco/round.tcl eco/inventory.tcl flow/common/libraries.tcl flow/common/constraints.tcl \
   flow/common/report.tcl flow/common/report_clock.tcl
 
-# A stage runs again when the content of its inputs changes, not their dates.
+# A stage runs again when the content of its inputs changes, not their dates, or
+# when a trial sets ECO_SETUP_MARGIN or ECO_TOUCH_LIMIT_PCT.
 define eco_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out eco-force,$^); echo "period_ps $(ECO_PERIOD)"; } > $@.new
+	@{ sha256sum $(filter-out eco-force,$^); echo "period_ps $(ECO_PERIOD)"; \
+	  echo "overrides $(ECO_SETUP_MARGIN) $(ECO_TOUCH_LIMIT_PCT)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -24,16 +26,10 @@ $(ECO_BUILD)/%_func_850.sdc: constraints/%_func.sdc eco/%_850.sdc
 	cat $^ > $@
 
 # bank round
-# It picks the cells for power recovery from the 820 MHz sign-off's per-instance power,
-# so the bank's sign-off runs first.
-ECO_BANK_POWER ?= $(BUILD)/signoff/lathe_bank/power/instances.tsv
 eco_bank_inputs := eco/lathe_bank_850.tcl $(eco_scripts) flow/lathe_bank/settings.tcl \
-  $(ECO_BUILD)/lathe_bank_func_850.sdc $(BANK_BUILD)/route.odb $(ECO_BANK_POWER)
-
-$(ECO_BANK_POWER):
-	@test -f $@ || { echo "$@ is missing: make signoff-lathe_bank first"; exit 1; }
+  $(ECO_BUILD)/lathe_bank_func_850.sdc $(BANK_BUILD)/route.odb
 eco_bank_environment := CLK_PERIOD=$(ECO_PERIOD) BANK_BUILD=$(abspath $(ECO_BANK)) \
-  BANK_SDC=$(abspath $(ECO_BUILD)/lathe_bank_func_850.sdc) ECO_POWER_REPORT=$(abspath $(ECO_BANK_POWER))
+  BANK_SDC=$(abspath $(ECO_BUILD)/lathe_bank_func_850.sdc)
 
 $(ECO_BANK)/stamps/eco.sha256: $(eco_bank_inputs) eco-force
 	$(eco_stamp)
@@ -41,7 +37,7 @@ $(ECO_BANK)/stamps/eco.sha256: $(eco_bank_inputs) eco-force
 $(ECO_BANK)/route.odb: $(ECO_BANK)/stamps/eco.sha256
 	ECO_START=$(abspath $(BANK_BUILD)/route.odb) $(eco_bank_environment) \
 	  $(call run_stage,eco/lathe_bank_850.tcl,$(ECO_BANK)/eco.log) > /dev/null \
-	  || { rm -f $@; tail -n 20 $(ECO_BANK)/eco.log; exit 1; }
+	  || { rm -f $@ $(ECO_BANK)/final.def $(ECO_BANK)/final.v; tail -n 20 $(ECO_BANK)/eco.log; exit 1; }
 
 $(ECO_BANK)/final.def $(ECO_BANK)/final.v: $(ECO_BANK)/route.odb
 	@test -f $@ || { echo "$@ is missing; remove $< and run the round again"; exit 1; }
@@ -75,16 +71,11 @@ $(ECO_BANK_VIEWS)/lathe_bank_ff.lib $(ECO_BANK_VIEWS)/lathe_bank_tt.lib: $(ECO_B
 
 eco_bank_views := $(foreach corner,ss ff tt,$(ECO_BANK_VIEWS)/lathe_bank_$(corner).lib) $(ECO_BANK_VIEWS)/lathe_bank.lef
 
-# top round, on the bank's 850 MHz views and the top's 820 MHz per-instance power
-ECO_GSU_POWER ?= $(BUILD)/signoff/lathe_gsu/power/instances.tsv
+# top round, on the bank's 850 MHz views
 eco_gsu_inputs := eco/lathe_gsu_850.tcl $(eco_scripts) flow/lathe_gsu/settings.tcl \
-  $(ECO_BUILD)/lathe_gsu_func_850.sdc $(GSU_BUILD)/route.odb $(eco_bank_views) $(ECO_GSU_POWER)
+  $(ECO_BUILD)/lathe_gsu_func_850.sdc $(GSU_BUILD)/route.odb $(eco_bank_views)
 eco_gsu_environment := CLK_PERIOD=$(ECO_PERIOD) GSU_BUILD=$(abspath $(ECO_GSU)) \
-  GSU_SDC=$(abspath $(ECO_BUILD)/lathe_gsu_func_850.sdc) BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS)) \
-  ECO_POWER_REPORT=$(abspath $(ECO_GSU_POWER))
-
-$(ECO_GSU_POWER):
-	@test -f $@ || { echo "$@ is missing: make signoff-lathe_gsu first"; exit 1; }
+  GSU_SDC=$(abspath $(ECO_BUILD)/lathe_gsu_func_850.sdc) BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS))
 
 $(ECO_GSU)/stamps/eco.sha256: $(eco_gsu_inputs) eco-force
 	$(eco_stamp)
@@ -92,14 +83,13 @@ $(ECO_GSU)/stamps/eco.sha256: $(eco_gsu_inputs) eco-force
 $(ECO_GSU)/route.odb: $(ECO_GSU)/stamps/eco.sha256
 	ECO_START=$(abspath $(GSU_BUILD)/route.odb) $(eco_gsu_environment) \
 	  $(call run_stage,eco/lathe_gsu_850.tcl,$(ECO_GSU)/eco.log) > /dev/null \
-	  || { rm -f $@; tail -n 20 $(ECO_GSU)/eco.log; exit 1; }
+	  || { rm -f $@ $(ECO_GSU)/final.def $(ECO_GSU)/final.v; tail -n 20 $(ECO_GSU)/eco.log; exit 1; }
 
 $(ECO_GSU)/final.def $(ECO_GSU)/final.v: $(ECO_GSU)/route.odb
 	@test -f $@ || { echo "$@ is missing; remove $< and run the round again"; exit 1; }
 
 # top GDS, merged with the bank's 850 MHz GDS as in the 820 MHz flow
-eco_gsu_lefs := $(gsu_platform)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L,$(gsu_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ECO_BANK_VIEWS)/lathe_bank.lef
+eco_gsu_lefs := $(filter-out %/lathe_bank.lef,$(gsu_stream_lefs)) $(ECO_BANK_VIEWS)/lathe_bank.lef
 
 $(ECO_GSU)/stamps/gds.sha256: flow/common/stream_gds.py $(ECO_GSU)/final.def $(ECO_BANK_VIEWS)/lathe_bank.lef \
     $(ECO_BANK)/final.gds eco-force
@@ -113,13 +103,21 @@ $(ECO_GSU)/final.gds: $(ECO_GSU)/stamps/gds.sha256
 	strm2gds --blend-mode=1 $(ECO_GSU)/top.gds+$(ECO_BANK)/final.gds $@ >> $(ECO_GSU)/gds.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(ECO_GSU)/gds.log; exit 1; }
 
-# each round's netlist proved equal to the RTL, as the frozen netlist is
+# each round's netlist proved equal to the RTL, as the frozen netlist is, and to
+# the frozen netlist itself, with the banks of the top compared at their pins
 $(foreach level,lathe_bank lathe_gsu,$(eval $(call equivalence_rule,$(level),$(ECO_BUILD)/$(level)/equivalence,$(ECO_BUILD)/$(level)/final.v)))
-lathe_bank-eco-equivalence: $(ECO_BANK)/equivalence/result.txt
-lathe_gsu-eco-equivalence: $(ECO_GSU)/equivalence/result.txt
+$(eval $(call netlist_equivalence_rule,lathe_bank,$(ECO_BANK)/equivalence_frozen,$(BANK_BUILD)/final.v,$(ECO_BANK)/final.v,))
+$(eval $(call netlist_equivalence_rule,lathe_gsu,$(ECO_GSU)/equivalence_frozen,$(GSU_BUILD)/final.v,$(ECO_GSU)/final.v,$(ECO_BANK_VIEWS)/lathe_bank_ss.lib))
+lathe_bank-eco-equivalence: $(ECO_BANK)/equivalence/result.txt $(ECO_BANK)/equivalence_frozen/result.txt
+lathe_gsu-eco-equivalence: $(ECO_GSU)/equivalence/result.txt $(ECO_GSU)/equivalence_frozen/result.txt
+
+# the netlist proofs seen to fail on a netlist with one gate changed
+lathe_bank-eco-equivalence-fault: $(ECO_BANK)/equivalence_frozen/fault/result.txt
+lathe_gsu-eco-equivalence-fault: $(ECO_GSU)/equivalence_frozen/fault/result.txt
 
 lathe_bank-eco: $(ECO_BANK)/final.gds $(eco_bank_views)
 lathe_gsu-eco: $(ECO_GSU)/final.gds
 eco: lathe_bank-eco lathe_gsu-eco
 
-.PHONY: eco-force lathe_bank-eco lathe_gsu-eco eco lathe_bank-eco-equivalence lathe_gsu-eco-equivalence
+.PHONY: eco-force lathe_bank-eco lathe_gsu-eco eco lathe_bank-eco-equivalence lathe_gsu-eco-equivalence \
+  lathe_bank-eco-equivalence-fault lathe_gsu-eco-equivalence-fault

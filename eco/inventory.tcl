@@ -12,9 +12,10 @@ proc eco_inventory {} {
   return $inventory
 }
 
-# instances added, removed, resized and moved between two inventories
+# instances added, removed, resized, swapped to another threshold voltage and moved
+# between two inventories
 proc eco_compare {before after} {
-  set changes [dict create added {} removed {} resized {} moved {}]
+  set changes [dict create added {} removed {} resized {} vt_swapped {} moved {}]
   dict for {name entry} $after {
     if {![dict exists $before $name]} {
       dict lappend changes added $name
@@ -23,7 +24,11 @@ proc eco_compare {before after} {
     lassign [dict get $before $name] master x y orient
     lassign $entry new_master new_x new_y new_orient
     if {$master ne $new_master} {
-      dict lappend changes resized $name
+      if {[eco_cell_base $master] eq [eco_cell_base $new_master]} {
+        dict lappend changes vt_swapped $name
+      } else {
+        dict lappend changes resized $name
+      }
     }
     if {$x != $new_x || $y != $new_y || $orient ne $new_orient} {
       dict lappend changes moved $name
@@ -37,19 +42,39 @@ proc eco_compare {before after} {
   return $changes
 }
 
-# worst setup slack at the slow corner and worst hold slack over every corner, in ps
-proc eco_slacks {corners setup_corner} {
-  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $setup_corner] max]]
-  set hold 1e9
-  foreach corner $corners {
-    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
-  }
-  return [list $setup $hold]
+# cell name without its threshold-voltage suffix
+proc eco_cell_base {master} {
+  regsub {_(R|L|SL)$} $master {} base
+  return $base
 }
 
-# a round fails on a frozen object touched, too many instances touched, a router or
-# antenna violation left, or negative slack
+# worst setup and hold slack at each corner, in ps
+proc eco_slacks {corners} {
+  set slacks [dict create]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    dict set slacks setup $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    dict set slacks hold $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
+  return $slacks
+}
+
+# worst of one check over every corner
+proc eco_worst {slacks check} {
+  return [tcl::mathfunc::min {*}[dict values [dict get $slacks $check]]]
+}
+
+# A round fails when it changed nothing, changed a frozen object, touched too many
+# instances, left a router or antenna violation, or ends with negative slack.
 proc eco_check_round {round} {
+  if {[llength [dict get $round touched]] == 0} {
+    set reason "the repair found no change"
+    if {[dict get $round setup_before] >= [dict get $round margin]} {
+      set reason "this level needs no change"
+    }
+    error [format "the round changed nothing (setup %.1f ps at %s, margin %.1f ps): %s" \
+      [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin] $reason]
+  }
   set frozen_touched {}
   foreach name [dict get $round touched] {
     if {$name in [dict get $round frozen]} {

@@ -17,20 +17,13 @@ source [file join $common constraints.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # round limits
-# Setup is repaired to 20 ps on the router's own extraction, a margin against the
-# differences to sign-off's extraction and to flat timing across the levels. Hold
-# is only repaired where it misses, since the period does not move it.
-set eco_setup_margin 20
-set eco_hold_margin 0
-if {![info exists eco_recover_power]} {
-  set eco_recover_power 0
-}
-if {[info exists ::env(ECO_RECOVER_POWER)]} {
-  set eco_recover_power $::env(ECO_RECOVER_POWER)
-}
+# Setup is repaired to the level's margin (eco_setup_margin, set by the level's
+# script) on the router's own extraction. Hold is only repaired where it misses,
+# since the period does not move it.
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
+set eco_hold_margin 0
 if {[info exists ::env(ECO_TOUCH_LIMIT_PCT)]} {
   set touch_limit_pct [expr {min($touch_limit_pct, $::env(ECO_TOUCH_LIMIT_PCT))}]
 }
@@ -41,8 +34,11 @@ write_spef [file join $build start.spef]
 foreach corner $corners {
   read_spef -corner $corner [file join $build start.spef]
 }
-lassign [eco_slacks $corners $setup_corner] setup_before hold_before
-puts [format "eco: start at %s ps, setup %.1f ps, hold %.1f ps" $::env(CLK_PERIOD) $setup_before $hold_before]
+set slacks_before [eco_slacks $corners]
+set setup_before [dict get $slacks_before setup $setup_corner]
+set hold_before [eco_worst $slacks_before hold]
+puts [format "eco: start at %s ps, setup %.1f ps, hold %.1f ps, margin %.1f ps" $::env(CLK_PERIOD) \
+  $setup_before $hold_before $eco_setup_margin]
 set before [eco_inventory]
 
 # frozen objects
@@ -73,57 +69,11 @@ foreach inst [lsort -unique $frozen_insts] {
 # repair
 # Only sizes, threshold swaps between the libraries loaded and buffers are allowed.
 # The last-gasp steps would change the clock tree, which is frozen.
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $eco_recover_power > 0} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   remove_fillers
   global_route -start_incremental
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer swap} -skip_last_gasp
-  }
-  # Power is recovered only on the cells that drew most in the 820 MHz sign-off's
-  # workload (its per-instance power report, ECO_POWER_REPORT), as many as nine tenths
-  # of the round's share, so that the count stays within it.
-  if {$eco_recover_power > 0} {
-    set frozen_set [dict create]
-    foreach name $frozen_names {
-      dict set frozen_set $name 1
-    }
-    set file [open $::env(ECO_POWER_REPORT)]
-    set header [split [gets $file] "\t"]
-    if {[lindex $header 0] ne "instance" || [lindex $header 5] ne "total_w"} {
-      error "unexpected columns in $::env(ECO_POWER_REPORT): $header"
-    }
-    set ranked {}
-    while {[gets $file line] >= 0} {
-      lassign [split $line "\t"] name cell internal switching leakage total
-      if {[string match DECAP* $cell] || [string match FILLER* $cell]} {
-        continue
-      }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "$name of the power report is not in the database"
-      }
-      if {[dict exists $frozen_set $name] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      lappend ranked [list $total $name]
-    }
-    close $file
-    set count [expr {int(0.9 * $touch_limit_pct / 100.0 * [dict size $before])}]
-    set candidates [dict create]
-    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$count - 1}]] {
-      dict set candidates [lindex $entry 1] 1
-    }
-    set held_for_power {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $candidates [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_for_power $inst
-      }
-    }
-    repair_timing -recover_power $eco_recover_power -setup_margin $eco_setup_margin
-    foreach inst $held_for_power {
-      $inst setDoNotTouch 0
-    }
   }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
@@ -131,7 +81,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $eco
 
   # only new and resized cells move
   set changes [eco_compare $before [eco_inventory]]
-  set changed [concat [dict get $changes added] [dict get $changes resized]]
+  set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes vt_swapped]]
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -147,7 +97,8 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $eco
   # wires of every net on a changed or moved cell are routed again
   set changes [eco_compare $before [eco_inventory]]
   set block [ord::get_db_block]
-  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes vt_swapped] \
+      [dict get $changes moved]] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -167,7 +118,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $eco
   filler_placement $fillers
   global_connect
 } else {
-  puts "eco: nothing misses the round's margins, so the layout is kept as it is"
+  puts "eco: nothing misses the round's margins"
 }
 
 # instances touched
@@ -175,7 +126,7 @@ set changes [eco_compare $before [eco_inventory]]
 set touched [lsort -unique [concat {*}[dict values $changes]]]
 set touched_pct [expr {100.0 * [llength $touched] / [dict size $before]}]
 set file [open [file join $reports ${stage}_touched.txt] w]
-foreach kind {added removed resized moved} {
+foreach kind {added removed resized vt_swapped moved} {
   foreach name [dict get $changes $kind] {
     puts $file "$kind $name"
   }
@@ -205,30 +156,62 @@ write_spef [file join $build final.spef]
 foreach corner $corners {
   read_spef -corner $corner [file join $build final.spef]
 }
-lassign [eco_slacks $corners $setup_corner] setup_after hold_after
+set slacks_after [eco_slacks $corners]
+set setup_after [dict get $slacks_after setup $setup_corner]
+set hold_after [eco_worst $slacks_after hold]
 source [file join $common report.tcl]
 source [file join $common report_clock.tcl]
 
+# round record, in the run record's tables
+set level [[ord::get_db_block] getName]
+set instances [dict size $before]
 set summary [open [file join $reports ${stage}_round.txt] w]
-puts $summary "period_ps $::env(CLK_PERIOD)"
-puts $summary [format "setup_before_ps %.1f" $setup_before]
-puts $summary [format "setup_after_ps %.1f" $setup_after]
-puts $summary [format "setup_gained_ps %.1f" [expr {$setup_after - $setup_before}]]
-puts $summary [format "hold_before_ps %.1f" $hold_before]
-puts $summary [format "hold_after_ps %.1f" $hold_after]
-puts $summary "instances [dict size $before]"
-foreach kind {added removed resized moved} {
-  puts $summary "$kind [llength [dict get $changes $kind]]"
+puts $summary [format "%s at %s ps, setup margin %.1f ps, touch share %.1f%% of %d instances" \
+  $level $::env(CLK_PERIOD) $eco_setup_margin $touch_limit_pct $instances]
+puts $summary ""
+puts $summary ".. list-table::"
+puts $summary "   :header-rows: 1"
+puts $summary ""
+puts $summary "   * - instances"
+puts $summary "     - count"
+puts $summary "     - of the level"
+foreach {kind label} {resized resized vt_swapped "threshold voltage swapped" added "buffers added" \
+    removed removed moved moved} {
+  set count [llength [dict get $changes $kind]]
+  puts $summary "   * - $label"
+  puts $summary "     - $count"
+  puts $summary [format "     - %.2f%%" [expr {100.0 * $count / $instances}]]
 }
-puts $summary "touched [llength $touched]"
-puts $summary [format "touched_pct %.2f" $touched_pct]
-puts $summary "router_violations $router_violations"
-puts $summary "antenna_violations $antenna_violations"
+puts $summary "   * - touched, each once"
+puts $summary "     - [llength $touched]"
+puts $summary [format "     - %.2f%% (share %.1f%%)" $touched_pct $touch_limit_pct]
+puts $summary ""
+puts $summary ".. list-table::"
+puts $summary "   :header-rows: 1"
+puts $summary ""
+puts $summary "   * - worst slack, router's extraction"
+puts $summary "     - start"
+puts $summary "     - after the round"
+foreach check {setup hold} {
+  foreach corner $corners {
+    puts $summary "   * - $check at [string toupper $corner]"
+    puts $summary [format "     - %+.1f ps" [dict get $slacks_before $check $corner]]
+    puts $summary [format "     - %+.1f ps" [dict get $slacks_after $check $corner]]
+  }
+}
+puts $summary ""
+set added_masters [lsort -unique [lmap name [dict get $changes added] {[[[ord::get_db_block] findInst $name] getMaster] getName}]]
+puts $summary [format "SLVT share %.2f%% (%d of %d cells), router violations %d, antenna violations %d." \
+  [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}] $slvt $cells $router_violations $antenna_violations]
+if {[llength $added_masters] > 0} {
+  puts $summary "Cells added: [join $added_masters {, }]."
+}
 close $summary
 puts [format "eco: %d of %d instances touched (%.2f%%), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-  [llength $touched] [dict size $before] $touched_pct $setup_before $setup_after $hold_before $hold_after]
+  [llength $touched] $instances $touched_pct $setup_before $setup_after $hold_before $hold_after]
 
 # round checks
 eco_check_round [dict create touched $touched frozen $frozen_names touched_pct $touched_pct \
   touch_limit_pct $touch_limit_pct router_violations $router_violations \
-  antenna_violations $antenna_violations setup $setup_after hold $hold_after]
+  antenna_violations $antenna_violations setup $setup_after hold $hold_after \
+  setup_before $setup_before setup_corner [string toupper $setup_corner] margin $eco_setup_margin]
