@@ -27,6 +27,7 @@ help:
 	@echo "make views         hand-off views of both levels and both revisions in build/views"
 	@echo "make pin-order     the committed bank pin order against the floorplan and both routed LEFs"
 	@echo "make signoff       both revisions to GDS, the sign-off command at every level and the project's own checks"
+	@echo "make release       make signoff under the release bars, recording the figures in runs/signoff.csv"
 	@echo "make ci            the checks that CI runs"
 
 # reference model
@@ -49,18 +50,22 @@ ci:
 SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks \
   lathe_bank-eco-equivalence lathe_gsu-eco-equivalence signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 views pin-order
 
+# SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails,
+# and --record writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-lathe_bank: lathe_bank-backend
-	signoff run signoff/lathe_bank.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank
+	signoff run signoff/lathe_bank.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank $(SIGNOFF_FLAGS)
 
 signoff-lathe_gsu: lathe_gsu-backend
-	signoff run signoff/lathe_gsu.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu
+	signoff run signoff/lathe_gsu.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu $(SIGNOFF_FLAGS)
 
 # the 850 MHz revision, from the timing ECO
 signoff-lathe_bank-850: lathe_bank-eco
-	signoff run signoff/lathe_bank_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank-850
+	signoff run signoff/lathe_bank_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank-850 $(SIGNOFF_FLAGS)
 
 signoff-lathe_gsu-850: lathe_gsu-eco
-	signoff run signoff/lathe_gsu_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu-850
+	signoff run signoff/lathe_gsu_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu-850 $(SIGNOFF_FLAGS)
 
 own-checks-850:
 	CLK_PERIOD=$(ECO_PERIOD) TIMING_EXTRA_SDC_func=eco/lathe_gsu_850.sdc $(MAKE) --no-print-directory own-checks \
@@ -78,5 +83,9 @@ signoff: lathe_bank-backend lathe_gsu-backend
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-.PHONY: help test test-model cases ci signoff signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
+# release: every level of both revisions under the release bars, figures recorded
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+
+.PHONY: help test test-model cases ci signoff release signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
   signoff-lathe_gsu-850 own-checks-850
