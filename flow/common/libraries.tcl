@@ -18,3 +18,10 @@ foreach corner $corners {
 }
 
 set_dont_use $dont_use
+
+# flavors for the clock tree alone, which cts.tcl frees while it builds the tree
+if {[info exists clock_only_vt_list]} {
+  foreach vt $clock_only_vt_list {
+    set_dont_use [get_lib_cells *_ASAP7_75t_$vt]
+  }
+}

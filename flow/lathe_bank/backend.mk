@@ -17,12 +17,13 @@ $(BANK_BUILD)/routed.png: $(BANK_BUILD)/final.def flow/common/image.tcl
 	  || { tail -n 20 $(BANK_BUILD)/routed_image.log; exit 1; }
 
 # GDS
-# The SRAMs have no layout in the kit, so they stay empty cells.
+# The SRAMs have no layout in the kit, so they stay empty cells. The clock tree adds
+# SLVT cells to the two flavors of the logic.
 bank_platform := $(FLOW_HOME)/platforms/asap7
 bank_stream_lefs := $(bank_platform)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L,$(bank_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,R L SL,$(bank_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64,$(bank_platform)/lef/$(macro).lef)
-bank_stream_gds := $(foreach vt,R L,$(bank_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+bank_stream_gds := $(foreach vt,R L SL,$(bank_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 bank_gds_inputs := flow/common/stream_gds.py $(BANK_BUILD)/final.def
 
 $(BANK_BUILD)/stamps/gds.sha256: $(bank_gds_inputs) lathe_bank-force

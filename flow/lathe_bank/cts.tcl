@@ -39,11 +39,67 @@ foreach port [all_inputs -no_clocks] {
 detailed_placement
 
 # tree
-# LVT buffers of x8 and up keep the insertion delay under 200 ps at SS. The tree builder
-# gives each SRAM a leaf buffer of its own beside the register leaves, so the SRAMs
-# stay on the register tree.
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
+# The buffers and the clock gates, which the tree builder sizes, are SLVT. Against LVT
+# that takes about 20 ps off the insertion delay at SS, and SLVT is freed for the tree
+# alone. A slew aim of 45 ps at SS (about 33 at TT) gives one level less than the
+# libraries' 37.5. The tree builder gives each SRAM a leaf buffer of its own beside the
+# register leaves, so the SRAMs stay on the register tree.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_gates [get_lib_cells ICG*_ASAP7_75t_SL]
+set other_gates [get_lib_cells {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells $clock_buffers]
+unset_dont_use $clock_gates
+set_dont_use $other_gates
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_slew 45
+
+# gates onto their leaf buffers
+# Where the tree builder put a lone buffer behind a clock gate, the gate is upsized to
+# drive that buffer's loads itself, since these branches were the latest by one stage.
+# remove_buffers gets exactly one cell here: given none, it strips every buffer.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects $loads]
+  if {![get_property $buffer is_buffer]} {
+    continue
+  }
+  set name [get_full_name $buffer]
+  remove_buffers $buffer
+  replace_cell $gate ICGx8DC_ASAP7_75t_SL
+  puts "cts: [get_full_name $gate] drives the loads of $name"
+}
+
+# srams one level up the tree
+# Each SRAM's own leaf buffer is moved from its parent's net to the net that feeds the
+# parent, whose driver is upsized for the extra load. The SRAMs then clock about level
+# with the registers that write them, and not 25 ps behind, because their inputs need
+# 50 ps of hold. Their read paths gain as much.
+foreach macro [get_cells -hierarchical -filter "is_memory"] {
+  set clock_pin [get_pins -of_objects $macro -filter "is_register_clock"]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  if {![get_property $leaf is_buffer]} {
+    continue
+  }
+  set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+  set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $leaf_input] -filter "direction == output"]]
+  if {![get_property $parent is_buffer]} {
+    continue
+  }
+  set trunk_net [get_nets -of_objects [get_pins -of_objects $parent -filter "direction == input"]]
+  set trunk [get_cells -of_objects [get_pins -of_objects $trunk_net -filter "direction == output"]]
+  set iterm [$block findITerm [get_full_name $leaf_input]]
+  $iterm disconnect
+  $iterm connect [$block findNet [get_full_name $trunk_net]]
+  replace_cell $trunk BUFx16f_ASAP7_75t_SL
+  puts "cts: [get_full_name $leaf] moved onto [get_full_name $trunk_net]"
+}
+
+set_dont_use [get_lib_cells $clock_buffers]
+set_dont_use $clock_gates
+unset_dont_use $other_gates
 
 # port budgets against the built tree
 set ::clock_tree_built 1

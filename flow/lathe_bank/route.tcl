@@ -14,10 +14,13 @@ global_route -congestion_report_file [file join $reports ${stage}_congestion.rpt
 estimate_parasitics -global_routing
 
 # repair on global routes
-# Hold is repaired with scan_en free, so that the shift paths are padded too. Its
-# margin covers what detailed routing takes, since the routed bank is not repaired.
+# The finish of setup repair is left out. It sizes every cell for area once all ends
+# meet, and took the slack the tree left down to about the margin (83 to 64 ps after
+# extraction). Hold is repaired with scan_en free, so that the shift paths are padded
+# too. Its margin covers what detailed routing takes, since the routed bank is not
+# repaired.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]

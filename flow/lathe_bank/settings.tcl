@@ -24,7 +24,10 @@ set threads 8
 set_thread_count $threads
 
 # libraries
-set vt_list {R L}
+# SLVT is read for the clock tree, and libraries.tcl bars it elsewhere. It stays in
+# vt_list because the fill beside SLVT cells must be SLVT too.
+set vt_list {R L SL}
+set clock_only_vt_list {SL}
 set corners {ss ff}
 set setup_corner ss
 set corner_tag(ss) SS
