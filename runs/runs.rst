@@ -122,3 +122,14 @@ also holds 8,427 um2 of SRAM.
      - 0
      - as runs make-signoff-1 and eco850-1
      - `make signoff with both revisions <make-signoff-2.rst>`_
+   * - bank-tree-1
+     - lathe_bank
+     - three clock-tree rounds, routed; whole sign-off of the kept round
+       SIGNOFF PASS, insertion delay 198.8 ps of 200
+     - 0 (worst slack +90.5)
+     - 0
+     - +13.2 at FF
+     - 0
+     - 0
+     - 3,197 (sign-off cell area)
+     - `Bank clock tree for the insertion delay <bank-tree-1.rst>`_
