@@ -73,7 +73,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_minimum +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset_minimum +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=sweep_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,8 +27,8 @@ Testbench
 banks where they stand. It was written from the specification without reading
 the RTL. Every run ends with BENCH PASS or BENCH FAIL and has a watchdog. The
 SRAMs are simulated by ``tb/models``, which overwrite on write (the kit's
-models OR each write into the word) and record parameter writes for the sweep
-rate.
+models OR each write into the word), record parameter writes for the sweep
+rate and report every access for the SRAM pin checks below.
 
 .. list-table::
    :header-rows: 1
@@ -72,28 +72,104 @@ rate.
      - both resets at minimum length, alone and together, from a random start
        and in each cycle of a transfer (L2, L7)
      - 30,332
+   * - ``+test=sweep_reset``
+     - from a random start, the first 24 entries of every SRAM pair of every
+       bank made dirty before each of nine sweeps, the last eight cut by a core
+       reset at one to eight ninths of the first one's length, so that a sweep
+       access is due at edge N + 6
+     - 7,369
 
 An assertion in every run holds that no lane transfers while its logic is in
 reset (L5). The design's own assertions are enabled once both resets have
 reached every register. The figures of ``signoff run --only lock,design,bench``
 at both levels at commit "Add the self-checking testbench, the SRAM models and
 the sign-off configurations" were lookups 800, accumulates 400 and sweep 50 per
-100 cycles, and a lookup latency of 9 to 9. A coverage and mutant run
-(``signoff run signoff/lathe_gsu.toml --only coverage,mutants``) passed, with
-two survivors: the reset value of the accumulate unit's stage valid bit, whose
-one spurious write after reset lands in an entry whose flag the reset has
-cleared, so no port shows it, and an inverted clock on one dirty-flag clock
-gate, which moves flag updates by half a cycle and changes no result in a
-simulation without delays. Both stay listed here as weaknesses.
+100 cycles, and a lookup latency of 9 to 9.
 
-The bank's mutant run (``signoff run signoff/lathe_bank.toml --only
-bench,mutants``) caught 29 of the 30 mutants drawn over all modules and all 20
-in control logic. Two former survivors in the rounding stage of the Adam lane's
-variance adder, one on the far-path guard bit and one on the sticky bit of the
-BF16 rounding, are caught by the last two cases of ``adam.hex``, whose
-second-moment sums lie at a BF16 tie. The remaining survivor holds the reset
-gate of one parameter SRAM wrapper open, and no access reaches an SRAM during
-reset in a simulation without delays.
+The SRAM models report to the testbench every edge at which a chip or write
+enable is not low, with the bank, the SRAM pair and the word. Every run checks
+two rules on these reports from edge N + 6 of the first core reset on:
+
+* No enable is high at edges N + 6 to M + 5 of a core reset, where the reset
+  timing table of the specification puts the bank logic in reset.
+* An accumulator SRAM write is either the write of an accumulate granted to
+  the same bank, pair and word seven edges earlier, or a write to the entry of
+  the last entry write command. The seven edges are the three from the grant
+  to the bank input register (section Lookup latency) and the four from there
+  to the write (section Accumulate pipeline).
+
+The specification gives every SRAM access of a lookup, an accumulate, a sweep
+and an entry command at its own edge, so a write that none of them explains
+is outside it. The SRAM pins are checked rather than the bank's own
+registers because sign-off refuses a testbench that refers to a signal inside
+the design.
+
+Mutants
+-------
+
+Both mutant runs below used the testbench as described above, with the
+``sweep_reset`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - survivors
+   * - ``signoff run signoff/lathe_bank.toml --only bench,mutants``
+     - 30 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught
+     - none
+   * - ``signoff run signoff/lathe_gsu.toml --only bench,coverage,mutants``
+     - 29 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught, 1 set aside
+     - the dirty-flag clock gate
+
+The top run's coverage was 99.44% of lines and 99.09% of branches.
+
+Two former survivors in the rounding stage of the Adam lane's variance adder,
+one on the far-path guard bit and one on the sticky bit of the BF16 rounding,
+are caught by the last two cases of ``adam.hex``, whose second-moment sums lie
+at a BF16 tie.
+
+The bank run's former survivor holds the reset gate of the pair 0 parameter
+SRAM wrapper open. No lookup reaches a parameter SRAM in the bank reset,
+because the bank input register takes its last request at edge N + 4 and the
+lookup reads at the next edge. A random start leaves no access due at edge
+N + 6 either (20 seeds of ``reset_minimum`` were tried on a copy of the RTL
+with the gate open). Only a sweep or an entry command that runs into the reset
+has a parameter SRAM access due there. ``sweep_reset`` keeps a sweep access
+due at every edge and resets the core at eight points of the sweep, so the
+open gate fails the first rule::
+
+   bank 0: parameter SRAM of pair 0 has ce 1 and we 0 at edge 1309, in the bank reset (edge N = 1303)
+
+The same run fails with the gate open on each of the other three parameter
+SRAM pairs, and with the gate of every accumulator SRAM wrapper open.
+
+The top run's former survivor, the reset value of the accumulate unit's stage
+valid bit, makes one accumulator write at edge M + 7 after every core reset.
+It lands in an entry whose flag the reset has cleared, so no port shows it,
+but the second rule fails in every run from the first reset on::
+
+   bank 5: accumulator SRAM of pair 0 written at word 00 at edge 88, with no accumulate granted at edge 81
+
+The remaining survivor inverts the clock of one dirty-flag clock gate
+(``u_bank6.u_flags.gen_group[9].u_gate``). The flags of that group are then
+written at the falling edge. Their inputs do not change between that edge and
+the next rising edge, so the flags take the same values half a cycle early.
+Only two registers read the flags at a rising edge. The flag read of an
+accumulate or an entry read would see the early value only at the edge that
+writes the flag, and no read falls there, because accumulates reach a bank at
+most every second edge and commands never meet requests. The sweep loads its
+mask from a later group than the one whose flag it clears. No port and no SRAM
+pin changes. On a copy of the RTL with the clock of group 9 inverted in every
+bank, all twelve runs pass, and the ``random +seed=1``, ``workload`` and
+``sweep_reset`` runs write the same SRAM words at the same edges as on the
+RTL. An assertion that the flags change only at rising edges would catch it,
+but it must name the flags inside the bank, which sign-off refuses in the
+testbench. The mutant stays listed here as a weakness.
 
 Murphi models
 -------------

@@ -31,6 +31,8 @@ module lathe_gsu_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 8;
   localparam int DRAIN_CYCLES = 16;
+  // grant edge to the accumulator SRAM write: bank input register at grant + 3, write at B + 4
+  localparam int ACCUMULATE_WRITE_EDGES = 7;
 
   // pins
   logic         clk = 1'b0;
@@ -448,6 +450,15 @@ module lathe_gsu_tb;
   int          closed_streak = 0;
   int          closed_streak_max = 0;
 
+  typedef struct packed {
+    int at_edge;
+    int index;
+  } expected_write_t;
+
+  expected_write_t expected_writes [BANKS][$];
+  longint      accumulator_writes = 0;
+  longint      accumulator_writes_predicted = 0;
+
   function automatic bit core_window(int e, int from, int to);
     if (core_reset_start == NEVER || e < core_reset_start + from)
       return 1'b0;
@@ -586,6 +597,8 @@ module lathe_gsu_tb;
         id = head[n];
         if (id >= 0 && int'(pool[id].request.index[2:0]) == b && (pool[id].request.opcode == 1'b0 || parity == 0)) begin
           pool[id].grant_edge = core_edge;
+          if (pool[id].request.opcode)
+            expected_writes[b].push_back('{at_edge: core_edge + ACCUMULATE_WRITE_EDGES, index: int'(pool[id].request.index)});
           void'(grant_queue[n].pop_front());
           pointer[b][parity] = (n + 1) % LANES;
           if (verbose && pool[id].request.opcode)
@@ -601,6 +614,10 @@ module lathe_gsu_tb;
   function automatic void core_reset_model();
     for (int n = 0; n < LANES; n++)
       lookup_queue[n].delete();
+    // writes that would land in the bank reset never happen
+    for (int b = 0; b < BANKS; b++)
+      while (expected_writes[b].size() > 0 && expected_writes[b][$].at_edge >= core_reset_start + 6)
+        void'(expected_writes[b].pop_back());
     pending_accumulates.delete();
     accumulator_options.delete();
     for (int i = 0; i < ENTRIES; i++) begin
@@ -1176,6 +1193,53 @@ module lathe_gsu_tb;
       end
     end
     -> ring_tick;
+  end
+
+  // sram pins, as the SRAM models report them
+
+  function automatic bit entry_write_word(int bank, int pair, logic [7:0] address);
+    return command.code == CODE_WRITE && command.index % BANKS == bank && (pair < 0 || (command.index >> 11) % 4 == pair) &&
+           address == 8'(command.index >> 3);
+  endfunction
+
+  function automatic void check_access(lathe_tb_monitor_pkg::access_t access);
+    int e;
+    int bank;
+    string kind;
+    e = int'(access.at_edge);
+    bank = access.bank;
+    kind = access.parameter_sram ? "parameter" : "accumulator";
+    if (core_window(e, 6, 5)) begin
+      fail($sformatf("bank %0d: %s SRAM of pair %0d has ce %b and we %b at edge %0d, in the bank reset (edge N = %0d)", bank,
+                     kind, access.pair, access.enable, access.write, e, core_reset_start));
+      return;
+    end
+
+    // accumulator writes once the first reset has reached the banks
+    if (access.parameter_sram || access.enable !== 1'b1 || access.write !== 1'b1 || bank < 0)
+      return;
+    if (core_first_reset == NEVER || e < core_first_reset + 6)
+      return;
+    accumulator_writes++;
+    while (expected_writes[bank].size() > 0 && expected_writes[bank][0].at_edge < e)
+      void'(expected_writes[bank].pop_front());
+    if (expected_writes[bank].size() > 0 && expected_writes[bank][0].at_edge == e) begin
+      int index;
+      index = expected_writes[bank][0].index;
+      if ((access.pair < 0 || (index >> 11) % 4 == access.pair) && access.address == 8'(index >> 3)) begin
+        accumulator_writes_predicted++;
+        return;
+      end
+    end
+    if (entry_write_word(bank, access.pair, access.address))
+      return;
+    fail($sformatf("bank %0d: accumulator SRAM of pair %0d written at word %02h at edge %0d, with no accumulate granted at edge %0d",
+                   bank, access.pair, access.address, e, e - ACCUMULATE_WRITE_EDGES));
+  endfunction
+
+  always @(negedge clk) begin : sram_monitor
+    while (lathe_tb_monitor_pkg::accesses.size() > 0)
+      check_access(lathe_tb_monitor_pkg::accesses.pop_front());
   end
 
   // ring transactions
@@ -2299,6 +2363,57 @@ module lathe_gsu_tb;
       end
   endtask
 
+  // core resets across a sweep, after a start from the random state
+  task automatic test_sweep_reset();
+    logic [6:0][31:0] words;
+    logic [31:0] status;
+    int swept [LANES][$];
+    int span;
+    int start;
+    int ticket;
+
+    bring_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    span = 0;
+    for (int round = 0; round < 9; round++) begin
+      // lane n makes the first 24 entries of each SRAM pair of bank n dirty, so that the sweep
+      // reads or writes a parameter SRAM at every edge
+      for (int n = 0; n < LANES; n++) begin
+        swept[n].delete();
+        for (int pair = 0; pair < 4; pair++)
+          for (int j = 0; j < 24; j++) begin
+            int index;
+            index = ((256 * pair + j) << 3) | n;
+            swept[n].push_back(index);
+            lane_queue[n].push_back(accumulate_request(index, random_gradient(), random_gradient()));
+          end
+      end
+      wait_lanes_idle();
+      wait_ready();
+      write_constants(random_constants());
+      ring_post(KIND_WRITE, ring_id, ADDR_COMMAND, 32'(CODE_SWEEP), ticket);
+      while (!ring_transfer_edge.exists(ticket))
+        @(core_tick);
+      start = core_edge;
+
+      // the first sweep runs to its end and gives the span for the others
+      if (round == 0) begin
+        wait_command_end(status);
+        span = core_edge - start;
+        note($sformatf("a sweep of 96 entries a bank ends within %0d core cycles of its command", span));
+        if (status[1] !== 1'b1)
+          fail($sformatf("sweep ended with STATUS %08h", status));
+      end else begin
+        core_cycles(span * round / 9);
+        core_reset(CORE_RESET_CYCLES);
+        while (core_reset_active || core_edge < core_reset_end + 4)
+          @(core_tick);
+        wait_command_end(status);
+      end
+      wait_ready();
+      entry_read(swept[round % LANES][round * 10], words);
+    end
+  endtask
+
   // run
 
   task automatic finish_run();
@@ -2308,6 +2423,7 @@ module lathe_gsu_tb;
       $display("FIGURE lookup_latency_max_cycles %0d", first_grant_latency_max);
     end
     $display("lookups answered %0d, with data checked %0d; cycles %0d", responses_seen, responses_checked, core_edge);
+    $display("accumulator writes %0d, at a predicted accumulate %0d", accumulator_writes, accumulator_writes_predicted);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2372,6 +2488,7 @@ module lathe_gsu_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "reset_minimum": test_reset_minimum();
+      "sweep_reset": test_sweep_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

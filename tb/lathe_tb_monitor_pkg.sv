@@ -33,6 +33,38 @@ package lathe_tb_monitor_pkg;
     parameter_writes[bank]++;
   endfunction
 
+  // sram accesses, drained by the bench at the falling edge
+  typedef struct {
+    int unsigned at_edge;
+    int          bank;
+    int          pair;
+    bit          parameter_sram;
+    logic        enable;
+    logic        write;
+    logic [7:0]  address;
+  } access_t;
+
+  access_t     accesses [$];
+
+  function automatic int pair_of(string path);
+    for (int i = 0; i + 9 < path.len(); i++)
+      if (path.substr(i, i + 8) == "gen_pair[" && path.getc(i + 9) >= "0" && path.getc(i + 9) <= "3")
+        return path.getc(i + 9) - "0";
+    return -1;
+  endfunction
+
+  function automatic void record_access(string path, bit parameter_sram, logic enable, logic write, logic [7:0] address);
+    access_t access;
+    access.at_edge = core_edge;
+    access.bank = bank_of(path);
+    access.pair = pair_of(path);
+    access.parameter_sram = parameter_sram;
+    access.enable = enable;
+    access.write = write;
+    access.address = address;
+    accesses.push_back(access);
+  endfunction
+
   function automatic void clear();
     parameter_writes = '{default: 0};
     first_parameter_write = '{default: 0};

@@ -25,6 +25,8 @@ module fakeram_256x128
 
    always @(posedge clk)
    begin
+      if (ce_in !== 1'b0 || we_in !== 1'b0)
+         lathe_tb_monitor_pkg::record_access($sformatf("%m"), 1'b1, ce_in, we_in, addr_in);
       if (corrupt_mem_on_X_p &&
           ((^ce_in === 1'bx) || (ce_in && ((^we_in === 1'bx) || (^addr_in === 1'bx)))))
       begin
