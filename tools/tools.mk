@@ -58,7 +58,7 @@ $(BUILD)/sim/sim.log: $(SIM_DESIGN) $(RTL_FILES_lathe_gsu) $(wildcard tb/*.sv tb
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	  | while read -r args; do \
 	    echo "run $$args"; \
-	    $(POPPY_SIM) --top $(call sim_design,b["top"]) --seed $(SIM_SEED) \
+	    $(POPPY_SIM) --top $(call sim_design,b["top"]) --seed $(SIM_SEED) --timescale $(call sim_design,b["timescale"]) \
 	      $(call sim_design,"".join("-I" + i + " " for i in d["inc"] + b["inc"])) \
 	      $(call sim_design," ".join(d["files"] + [f for f in b["files"] if f not in d["files"]])) \
 	      $(SIM_MODELS) $$args +period_ns=$(call sim_design,d["clocks"][0]["period_ns"]) < /dev/null || exit 1; \
@@ -70,6 +70,38 @@ $(BUILD)/sim/sim.log: $(SIM_DESIGN) $(RTL_FILES_lathe_gsu) $(wildcard tb/*.sv tb
 	@mv $@.part $@
 
 sim: $(BUILD)/sim/sim.log
+
+# edge checks
+# A few runs of the testbench with tb/checks bound into every bank, which fail
+# when a dirty flag or a registered bank output changes away from a rising edge.
+# Sign-off refuses a testbench that names signals inside the design, so these
+# checkers stay out of the design description. EDGE_RTL points the runs at
+# another copy of the RTL tree.
+EDGE_RTL ?= .
+EDGE_OUT ?= $(BUILD)/sim_edges
+EDGE_RUNS ?= +test=workload|+test=random +seed=1|+test=sweep_reset +seed=4
+EDGE_CHECKS ?= $(sort $(wildcard tb/checks/*.sv))
+EDGE_RTL_FILES = $(addprefix $(EDGE_RTL)/,$(call sim_design," ".join(d["files"])))
+
+$(EDGE_OUT)/sim.log: $(SIM_DESIGN) $(EDGE_RTL_FILES) $(EDGE_CHECKS) $(wildcard tb/*.sv tb/models/*)
+	@mkdir -p $(@D)
+	echo '$(EDGE_RUNS)' | tr '|' '\n' | while read -r args; do \
+	    echo "run $$args"; \
+	    $(POPPY_SIM) --top $(call sim_design,b["top"]) --seed $(SIM_SEED) --timescale $(call sim_design,b["timescale"]) \
+	      $(call sim_design,"".join("-I" + i + " " for i in d["inc"] + b["inc"])) \
+	      $(EDGE_RTL_FILES) $(call sim_design," ".join(f for f in b["files"] if f not in d["files"])) \
+	      $(EDGE_CHECKS) $(SIM_MODELS) $$args +period_ns=$(call sim_design,d["clocks"][0]["period_ns"]) < /dev/null || exit 1; \
+	  done > $@.part 2>&1 || { tail -n 30 $@.part; exit 1; }
+	@runs=$$(grep -c '^run ' $@.part); passes=$$(grep -c '^BENCH PASS' $@.part); \
+	  checked=$$(awk '/^run /{ if (seen) n++; seen = 0 } /^EDGE PASS/{ seen = 1 } END { if (seen) n++; print n + 0 }' $@.part); \
+	  if grep -q 'BENCH FAIL\|EDGE FAIL' $@.part || [ "$$passes" -ne "$$runs" ] || [ "$$checked" -ne "$$runs" ]; then \
+	    grep 'BENCH FAIL\|EDGE FAIL' $@.part | head -n 20; \
+	    echo "$$passes of $$runs runs ended in BENCH PASS, $$checked of $$runs ran the edge checks"; exit 1; \
+	  fi
+	@echo "$$(grep -c '^EDGE PASS' $@.part) edge checkers passed in $$(grep -c '^run ' $@.part) runs"
+	@mv $@.part $@
+
+sim-edges: $(EDGE_OUT)/sim.log
 
 # equivalence
 # eqcheck proves a placed netlist (scan flops swapped in) against the RTL with
@@ -142,7 +174,7 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level),$(BUILD)/$(lev
 $(foreach level,$(LEVELS),$(eval eqcheck-$(level): $(BUILD)/$(level)/eqcheck/result.txt))
 $(foreach level,$(LEVELS),$(eval equivalence-$(level): eqcheck-$(level)))
 
-.PHONY: synth sim tools-check $(foreach level,$(LEVELS),eqcheck-$(level) equivalence-$(level))
+.PHONY: synth sim sim-edges tools-check $(foreach level,$(LEVELS),eqcheck-$(level) equivalence-$(level))
 
 # every tool that the build and CI call
 tools-check:
