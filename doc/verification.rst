@@ -167,9 +167,19 @@ mask from a later group than the one whose flag it clears. No port and no SRAM
 pin changes. On a copy of the RTL with the clock of group 9 inverted in every
 bank, all twelve runs pass, and the ``random +seed=1``, ``workload`` and
 ``sweep_reset`` runs write the same SRAM words at the same edges as on the
-RTL. An assertion that the flags change only at rising edges would catch it,
-but it must name the flags inside the bank, which sign-off refuses in the
-testbench. The mutant stays listed here as a weakness.
+RTL. The checkers in ``tb/checks``, bound into every ``lathe_dirty_flags`` and
+``lathe_bank``, require each dirty flag, flag-scan output and ``sts_*`` and
+``rsp_*`` port to hold at a rising edge the value it had at the preceding
+falling edge. ``make sim-edges`` runs ``workload``, ``random +seed=1`` and
+``sweep_reset`` with them. The three runs pass on the RTL and fail in every
+bank on the copy with group 9 inverted, first where the reset clears that group
+at a falling edge::
+
+   EDGE FAIL lathe_gsu_tb.dut.u_bank0.u_flags.u_edge_check.u_flags: dirty flags bit 288 changed from x to 0 after the falling edge at 7.317 ns
+
+Sign-off refuses a testbench that names signals inside the design, so its
+mutant run cannot use these checkers and the mutant stays listed here as a
+survivor.
 
 Murphi models
 -------------
