@@ -42,11 +42,15 @@ LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
 laypnr_stage = $(LAYPNR_RUN) -log $(2) $(1)
 # the layout scripts call the stage runner by this neutral name
 run_stage = $(call laypnr_stage,$(1),$(2))
+# and source the router's own settings for a stage from LAYOUT_HOOKS/STAGE.tcl
+export LAYOUT_HOOKS := $(abspath tools/hooks)
 
 # simulation
 # The simulator runs the testbench of a design description once for each entry of
 # its plusargs, with the models of tb/models and the kit's for other cells. Every
-# run must end in BENCH PASS.
+# run must end in BENCH PASS. The bench's timescale is given, since at the
+# simulator's default whole-nanosecond precision both edges of a 1.2195 ns cycle
+# can fall on one instant.
 SIM_DESIGN ?= design.json
 SIM_SEED ?= 1
 SIM_MODELS ?= $(sort $(wildcard tb/models/*.v tb/models/*.sv)) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
