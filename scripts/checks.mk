@@ -29,7 +29,7 @@ OPENROAD ?= openroad
 STA ?= sta
 THREADS ?= 8
 
-own_checks := slvt-lathe_bank slvt-lathe_gsu utilization ir-sum flat-timing insertion-delay
+own_checks := slvt-lathe_bank slvt-lathe_gsu utilization ir-sum flat-timing insertion-delay clock-spread
 
 # SLVT share of each level's final netlist
 slvt-lathe_bank slvt-lathe_gsu: slvt-%:
@@ -86,3 +86,22 @@ own-checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(own_checks)
 
 .PHONY: own-checks utilization ir-sum flat-timing insertion-delay slvt-lathe_bank slvt-lathe_gsu
+
+# clock arrival of clk at each bank's registers and at the top's registers that
+# talk to the bank, one session for each corner
+SPREAD_CORNERS ?= SS FF
+clock-spread:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)/clock_spread
+	@for corner in $(SPREAD_CORNERS); do \
+	  log=$(LAYOUT_CHECKS_OUT)/clock_spread/$$corner.log; \
+	  SPREAD_CORNER=$$corner SPREAD_REPORTS=$(LAYOUT_CHECKS_OUT)/clock_spread \
+	    BANK_FINAL_NETLIST=$(FINAL_NETLIST_lathe_bank) GSU_FINAL_NETLIST=$(FINAL_NETLIST_lathe_gsu) \
+	    BANK_PARASITICS=$(PARASITICS_lathe_bank) GSU_PARASITICS=$(PARASITICS_lathe_gsu) \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_spread.tcl > $$log 2>&1; \
+	  if ! grep -q '^difference over the banks' $$log; then \
+	    grep -h '^Error' $$log; echo "clock spread $$corner failed, see $$log"; exit 1; \
+	  fi; \
+	  sed -n '/^clock arrival/,$$p' $$log; \
+	done
+
+.PHONY: clock-spread

@@ -1,10 +1,11 @@
 # The stage runner run_stage comes from tools/tools.mk.
 
 # clock tree and routing, with the stage rule of flow.mk
-gsu_cts_inputs := $(gsu_flow)/cts.tcl $(gsu_common) flow/common/constraints.tcl flow/common/checks.tcl \
-  flow/common/report.tcl flow/common/report_clock.tcl $(GSU_SDC) $(gsu_views) $(GSU_BUILD)/place.odb
-gsu_route_inputs := $(gsu_flow)/route.tcl $(gsu_common) flow/common/constraints.tcl flow/common/report.tcl \
-  flow/common/report_clock.tcl $(GSU_SDC) $(gsu_views) $(GSU_BUILD)/cts.odb
+gsu_cts_inputs := $(gsu_flow)/cts.tcl $(gsu_flow)/bank_clock.tcl $(gsu_common) flow/common/constraints.tcl flow/common/checks.tcl \
+  flow/common/report.tcl flow/common/report_clock.tcl $(GSU_SDC) $(gsu_views) $(GSU_BUILD)/place.odb \
+  tools/hooks/cts.tcl
+gsu_route_inputs := $(gsu_flow)/route.tcl $(gsu_flow)/bank_clock.tcl $(gsu_common) flow/common/constraints.tcl flow/common/report.tcl \
+  flow/common/report_clock.tcl $(GSU_SDC) $(gsu_views) $(GSU_BUILD)/cts.odb tools/hooks/route.tcl
 $(foreach stage,cts route,$(eval $(call gsu_stage,$(stage))))
 
 $(GSU_BUILD)/final.def $(GSU_BUILD)/final.v: $(GSU_BUILD)/route.odb

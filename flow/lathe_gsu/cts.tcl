@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] bank_clock.tcl]
 set stage cts
 
 read_db [file join $build place.odb]
@@ -9,14 +10,16 @@ foreach corner $corners {
 source [file join $platform setRC.tcl]
 source [file join $common constraints.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join $::env(LAYOUT_HOOKS) cts.tcl]
 
 # The platform prices clock wires at about 51 ohm/um, nearly three times M5's, and the
 # trees are routed on M4 to M7.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# a buffer at each data input that drives more than buffers and banks
-# Sign-off counts a register at a port as logic too (ring_rst_n into its synchronizer).
+# a buffer at each data input that drives more than buffers
+# Sign-off counts a register or a bank at a port as logic too (ring_rst_n into its
+# synchronizer, scan_in[1] straight into a bank).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -26,7 +29,7 @@ foreach port [all_inputs -no_clocks] {
   set logic 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_buffer] && ![get_property $cell is_macro]} {
+    if {![get_property $cell is_buffer]} {
       set logic 1
     }
   }
@@ -127,8 +130,6 @@ set_dont_touch [get_cells [tree_buffers $scan_net]]
 estimate_parasitics -placement
 
 # trees of clk and ring_clk
-# The banks' models carry their own insertion delay, which the tree builder takes into
-# its balance, so each bank's clk pin is reached that much ahead of the top's registers.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
 
@@ -137,12 +138,100 @@ set ::clock_tree_built 1
 source [file join $common constraints.tcl]
 estimate_parasitics -placement
 
+# banks against the top's registers
+# The tree builder reckons the banks' insertion delay short and ignores set_clock_latency
+# on pins, so the banks come out late. Every branch of the tree that leads to no bank
+# gets a buffer, one level at a time, until the latest bank is early enough, and each
+# bank then gets buffers at its clk pin.
+set tree_paths [clock_tree_paths]
+set talking {}
+foreach bank $banks {
+  dict set talking $bank [talking_registers $bank]
+}
+
+set bank_nets {}
+set bank_terms {}
+foreach bank $banks {
+  set term [[$block findInst $bank] findITerm clk]
+  while {$term ne ""} {
+    set net [$term getNet]
+    dict set bank_nets [$net getName] $net
+    dict set bank_terms [$term getInst] [[$term getMTerm] getName]
+    set driver [$net getFirstOutput]
+    set term {}
+    if {$driver ne "NULL" && [get_property [get_cells [[$driver getInst] getName]] is_buffer]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set term $input
+        }
+      }
+    }
+  }
+}
+
+proc latest_bank {} {
+  tcl::mathfunc::max {*}[lmap bank $::banks {bank_lateness $bank [dict get $::talking $bank] $::tree_paths}]
+}
+
+set shift_buffers {}
+for {set level 0} {$level < 4} {incr level} {
+  set latest [latest_bank]
+  puts [format "cts: latest bank %+.1f ps against the top's registers" $latest]
+  if {$latest <= $bank_clock_tolerance - $bank_clock_early} {
+    break
+  }
+  set level_buffers {}
+  foreach net [dict values $bank_nets] {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [dict exists $bank_terms [$term getInst]]} {
+        continue
+      }
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      lassign [$term getAvgXY] ok x y
+      lappend level_buffers [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name tree_delay -net_name tree_delay]]
+    }
+  }
+  estimate_parasitics -placement
+  lappend shift_buffers {*}$level_buffers
+
+  # a level that overshoots takes the size that lands nearest
+  set best [list [expr {abs([latest_bank] + $bank_clock_early)}] BUFx12f_ASAP7_75t_L]
+  if {[latest_bank] < -$bank_clock_early - $bank_clock_tolerance} {
+    foreach cell $bank_clock_cells {
+      foreach name $level_buffers {
+        replace_cell [get_cells $name] $cell
+      }
+      estimate_parasitics -placement
+      set next [expr {abs([latest_bank] + $bank_clock_early)}]
+      if {$next < [lindex $best 0]} {
+        set best [list $next $cell]
+      }
+    }
+    foreach name $level_buffers {
+      replace_cell [get_cells $name] [lindex $best 1]
+    }
+    estimate_parasitics -placement
+  }
+}
+puts [format "cts: %d buffers delay the branches without banks, latest bank %+.1f ps" \
+  [llength $shift_buffers] [latest_bank]]
+if {[llength $shift_buffers] > 0} {
+  set_dont_touch [get_cells $shift_buffers]
+}
+
+foreach bank $banks {
+  lassign [delay_bank_clock $bank [dict get $talking $bank] $tree_paths -$bank_clock_early {estimate_parasitics -placement}] \
+    removed added off
+  puts [format "cts: %s gets %d clock buffers, %+.1f ps off its aim" $bank $added $off]
+}
+
 # setup, then hold at the fast corner
 # Hold is repaired with scan_en free, so that the shift paths from QN to SI are
 # padded too.
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin_tree {*}$hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

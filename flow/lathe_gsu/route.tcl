@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] bank_clock.tcl]
 set stage route
 
 read_db [file join $build cts.odb]
@@ -11,6 +12,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source [file join $common constraints.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join $::env(LAYOUT_HOOKS) route.tcl]
 
 # The top routes over the banks on M7 alone. Where a bank's abstract leaves a layer
 # below M7 open, a blockage over the bank closes it.
@@ -53,7 +55,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired with scan_en free, so that the shift paths are padded too.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin_global_route {*}$hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route
@@ -64,23 +66,40 @@ global_route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1
 
-# hold on extracted wires
+# banks and hold on extracted wires
 # Detailed routing took up to 28 ps of hold slack from shift paths whose clocks part
-# early in the tree, more than a margin on global routes could cover. The hold
-# buffers of this repair are routed in an incremental pass.
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $build route.spef]
-foreach corner $corners {
-  read_spef -corner $corner [file join $build route.spef]
+# early in the tree, more than a margin on global routes could cover. The banks' clock
+# buffers and this repair's hold buffers are routed in incremental passes, up to three,
+# and the banks are measured again after each, since new nets have no wires until then.
+# The constraints are read again on the extracted wires, so that the ports are timed
+# from the same register as at sign-off.
+set tree_paths [clock_tree_paths]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  write_spef [file join $build route.spef]
+  foreach corner $corners {
+    read_spef -corner $corner [file join $build route.spef]
+  }
+  source [file join $common constraints.tcl]
+  global_route -start_incremental
+  set changes 0
+  foreach bank $banks {
+    lassign [delay_bank_clock $bank [talking_registers $bank] $tree_paths 0.0 {}] removed added off
+    puts [format "route: pass %d, %s loses %d and gets %d clock buffers, %+.1f ps off its aim" \
+      $pass $bank $removed $added $off]
+    incr changes [expr {$removed + $added}]
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin_extracted {*}$hold_repair_options
+  detailed_placement
+  global_route -end_incremental
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1
+  if {$changes == 0} {
+    break
+  }
 }
-unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental
-set_case_analysis 0 [get_ports scan_en]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1
 
 # fill every row
 # Decap cells placed after routing can break spacing to the wires, so the router's

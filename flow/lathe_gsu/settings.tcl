@@ -95,3 +95,25 @@ set cap_margin 10
 set setup_margin 45
 # the stage fails below 5% of the period
 set wns_limit -61
+
+# clock tree
+# The bank registers' clock is the pin's arrival plus the midway of the clock tree
+# paths in the bank's model, at the pin's slew. Estimates put the top's registers
+# about 12 ps later against the banks than the routed tree does (clk at SS), so the
+# clock tree stage leaves each bank that much early, and the routing stage trims it.
+set bank_clock_cells [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_L $size}]
+set bank_clock_early 12.0
+set bank_clock_tolerance 2.0
+set banks {}
+foreach index {0 1 2 3 4 5 6 7} {
+  lappend banks u_bank$index
+}
+
+# Hold margins of the three repairs. Ports are timed from the register nearest the
+# mean clock arrival, which the flow picked on estimates and sign-off on extracted
+# wires: at FF the flow's last repair read 3.6 to 8.4 ps where sign-off read 0.7 to
+# 2.8. The routing stage now picks it on extracted wires too. The first margin need
+# only spare the later repairs.
+set hold_margin_tree 5
+set hold_margin_global_route 6
+set hold_margin_extracted 6
