@@ -8,7 +8,7 @@ ECO_GSU := $(ECO_BUILD)/lathe_gsu
 ECO_BANK_VIEWS := $(ECO_BANK)/views
 
 eco_platform := $(FLOW_HOME)/platforms/asap7
-eco_scripts := eco/round.tcl eco/inventory.tcl flow/common/libraries.tcl flow/common/constraints.tcl \
+eco_scripts := eco/round.tcl eco/inventory.tcl tools/hooks/eco.tcl flow/common/libraries.tcl flow/common/constraints.tcl \
   flow/common/report.tcl flow/common/report_clock.tcl
 
 # A stage runs again when the content of its inputs changes, not their dates, or

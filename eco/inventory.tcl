@@ -64,16 +64,19 @@ proc eco_worst {slacks check} {
   return [tcl::mathfunc::min {*}[dict values [dict get $slacks $check]]]
 }
 
-# A round fails when it changed nothing, changed a frozen object, touched too many
-# instances, left a router or antenna violation, or ends with negative slack.
+# A round fails when its repair found no change for a level under its margins,
+# changed a frozen object, touched too many instances, left a router or antenna
+# violation, or ends with negative slack. A level that meets its margins keeps its
+# layout unchanged.
 proc eco_check_round {round} {
   if {[llength [dict get $round touched]] == 0} {
-    set reason "the repair found no change"
-    if {[dict get $round setup_before] >= [dict get $round margin]} {
-      set reason "this level needs no change"
+    if {[dict get $round setup_before] < [dict get $round margin] || [dict get $round hold] < 0} {
+      error [format "the round changed nothing (setup %.1f ps at %s, margin %.1f ps): the repair found no change" \
+        [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin]]
     }
-    error [format "the round changed nothing (setup %.1f ps at %s, margin %.1f ps): %s" \
-      [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin] $reason]
+    puts [format "eco: this level needs no change (setup %.1f ps at %s, margin %.1f ps), its layout is kept" \
+      [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin]]
+    return
   }
   set frozen_touched {}
   foreach name [dict get $round touched] {

@@ -15,6 +15,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source [file join $common constraints.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join $::env(LAYOUT_HOOKS) eco.tcl]
 
 # round limits
 # Setup is repaired to the level's margin (eco_setup_margin, set by the level's
@@ -76,7 +77,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer swap} -skip_last_gasp
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   set_case_analysis 0 [get_ports scan_en]
 
   # only new and resized cells move
@@ -205,6 +206,9 @@ puts $summary [format "SLVT share %.2f%% (%d of %d cells), router violations %d,
   [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}] $slvt $cells $router_violations $antenna_violations]
 if {[llength $added_masters] > 0} {
   puts $summary "Cells added: [join $added_masters {, }]."
+}
+if {[llength $touched] == 0} {
+  puts $summary "No instance was touched: the level meets its margins, and its layout is the start's."
 }
 close $summary
 puts [format "eco: %d of %d instances touched (%.2f%%), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
