@@ -48,7 +48,8 @@ ci:
 # project's own checks follow. Every step runs; the target fails if any failed.
 # The top's levels check reads the bank's run in $(BUILD)/signoff/lathe_bank.
 SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks \
-  lathe_bank-eco-equivalence lathe_gsu-eco-equivalence signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 sim-edges views pin-order
+  lathe_bank-eco-equivalence lathe_gsu-eco-equivalence lathe_bank-eco-unchanged lathe_gsu-eco-unchanged \
+  signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 sim-edges views pin-order
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails,
 # and --record writes each run's figures to runs/signoff.csv.

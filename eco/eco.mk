@@ -115,9 +115,30 @@ lathe_gsu-eco-equivalence: $(ECO_GSU)/equivalence/result.txt $(ECO_GSU)/equivale
 lathe_bank-eco-equivalence-fault: $(ECO_BANK)/equivalence_frozen/fault/result.txt
 lathe_gsu-eco-equivalence-fault: $(ECO_GSU)/equivalence_frozen/fault/result.txt
 
+# A round that touched nothing must leave its level's layout and netlist exactly as
+# they were, since sign-off's frozen check cannot compare a layout with itself.
+# ECO_FINAL_LEVEL names the round's layout folder (the round's own by default).
+define eco_unchanged_rule
+ECO_FINAL_$(1) ?= $(2)
+$(1)-eco-unchanged: $(2)/final.def $(2)/final.v
+	@touched=$$$$(cut -d ' ' -f 2 $(2)/reports/eco_touched.txt 2> /dev/null | sort -u | grep -c .) || true; \
+	if [ ! -f $(2)/reports/eco_touched.txt ]; then \
+	  echo "FAIL $(1): $(2)/reports/eco_touched.txt is missing"; exit 1; \
+	elif [ "$$$$touched" -gt 0 ]; then \
+	  echo "$(1): the round touched $$$$touched instances, which sign-off's frozen check judges"; \
+	elif cmp -s $(3)/final.def $$(ECO_FINAL_$(1))/final.def && cmp -s $(3)/final.v $$(ECO_FINAL_$(1))/final.v; then \
+	  echo "PASS $(1): the round touched nothing, and its DEF and netlist equal those of $(3)"; \
+	else \
+	  echo "FAIL $(1): the round touched nothing, but $$(ECO_FINAL_$(1)) differs from $(3)"; exit 1; \
+	fi
+endef
+$(eval $(call eco_unchanged_rule,lathe_bank,$(ECO_BANK),$(BANK_BUILD)))
+$(eval $(call eco_unchanged_rule,lathe_gsu,$(ECO_GSU),$(GSU_BUILD)))
+
 lathe_bank-eco: $(ECO_BANK)/final.gds $(eco_bank_views)
 lathe_gsu-eco: $(ECO_GSU)/final.gds
 eco: lathe_bank-eco lathe_gsu-eco
 
 .PHONY: eco-force lathe_bank-eco lathe_gsu-eco eco lathe_bank-eco-equivalence lathe_gsu-eco-equivalence \
+  lathe_bank-eco-unchanged lathe_gsu-eco-unchanged \
   lathe_bank-eco-equivalence-fault lathe_gsu-eco-equivalence-fault
