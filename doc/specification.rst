@@ -875,23 +875,34 @@ may touch at most 3% of a bank's instances and 5% of the top's, fill cells
 left out of both counts.
 
 Each round times its level at 1176.4 ps on the router's own extraction. It
-repairs setup where the slack at SS is under 20 ps, a margin against the
-differences to sign-off's extraction and to flat timing, and hold only where
-it misses, since the period does not move it. Clock nets, clock-tree cells and
-SRAMs are dont_touch. Both rounds then recover power down to the same setup
-margin, on the cells that drew most in the 820 MHz sign-off's workload, at
-most nine tenths of the round's share of instances. This is for the static
-drop at the top, which at 850 MHz sits at the banks' supply pins and grows
-with the banks' power. New and resized cells are then placed with every other
-cell held, the nets of changed or moved cells are routed again, and the rows
-are filled. A round fails when it changed a frozen object, touched more than
-its share, left a router or antenna violation, or ends with negative slack.
-It records the instances touched and the worst slacks before and after.
+repairs setup at SS up to a margin for the second stepping, and hold only
+where it misses, since the period does not move it. Clock nets, clock-tree
+cells and SRAMs are dont_touch, and SLVT stays barred outside the clock tree.
+New and resized cells are then placed with every other cell held, the nets of
+changed or moved cells are routed again, and the rows are filled. A round
+fails when it changed a frozen object, touched more than its share, left a
+router or antenna violation, or ends with negative slack. It writes the
+instances touched by kind and the worst setup and hold at SS and FF before
+and after to ``reports/eco_round.txt``.
+
+The margin is 90 ps at both levels. On the bank the repair met margins up to
+90 ps to within a few ps at about 12 instances a picosecond (121 instances
+for 80 ps and 242 for 90 ps on the bank of run make-signoff-2). Above that it
+falls short, because the worst paths start at the accumulator SRAM's read data
+and the SRAM and its clock are frozen: a 100 ps aim reached 97.6 ps with 370
+instances, and a 160 ps aim 104.2 ps with 630, most of the 3% share. A 90 ps
+margin therefore leaves two thirds of the bank's share for a later round. The
+top already has it at 850 MHz, and raising it further costs hold (a 160 ps aim
+lowered the top's hold at FF from +13.9 to +6.5 ps), so the top's round
+changes nothing. No power is recovered, because the static drop is within the
+shares of 1.0% and 2.0%.
 
 The bank's round runs first, and its views at 850 MHz, one corner a session,
 are the top's. The setup uncertainty of ``clk`` stays at 36.6 ps, the 820 MHz
 figure, which the specification's limit sets as a least value; 3% of the
 shorter period would be 35.3 ps. Each round's netlist is proved equal to the
-RTL by the equivalence checker, and the revision's sign-off configurations
+RTL and to the frozen 820 MHz netlist of its level, with registers paired by
+name and the banks and SRAMs compared at their pins, and the revision's
+sign-off configurations
 compare its layout with the 820 MHz layout (ports, logic, clock tree, pins,
 pin order and outline).
