@@ -112,6 +112,7 @@ $(BANK_BUILD)/pin_order.txt: $(BANK_BUILD)/floorplan.odb
 	@test -f $@ || { echo "$@ is missing; remove $< and run the floorplan again"; exit 1; }
 
 pin-order: $(PIN_ORDER) $(BANK_BUILD)/pin_order.txt scripts/lef_pin_order.awk $(PIN_ORDER_LEFS)
+	@mkdir -p $(VIEWS)/pin_order
 	@grep -v '^#' $(PIN_ORDER) | LC_ALL=C sort > $(VIEWS)/pin_order/committed.txt
 	@test -s $(VIEWS)/pin_order/committed.txt || { echo "FAIL: $(PIN_ORDER) lists no pins"; exit 1; }
 	@grep -v '^#' $(BANK_BUILD)/pin_order.txt | LC_ALL=C sort | diff $(VIEWS)/pin_order/committed.txt - \
