@@ -766,9 +766,17 @@ Clocks and resets
      - 10 ns
 
 The clocks are asynchronous. Every register has a synchronous reset or none.
-The bank's clock insertion delay is at most 200 ps at SS; the routed bank's
-timing model gives 186 ps from its clock pin, and the top's tree reaches each
-bank's pin earlier than its own registers by that amount. The bank's views are
+The bank's clock insertion delay, the latest arrival at any flop or SRAM clock
+pin from its ``clk`` pin with the late derate, is at most 200 ps at SS. The
+bank's tree is built from SLVT buffers and clock gates for that reason, with
+each SRAM one level higher than its registers, so that the SRAMs clock level
+with the registers that write them. The top's tree reaches each bank's pin
+earlier than the top's registers that talk to the bank by the bank's own
+latency, taken as the midway of the clock tree paths of the bank's timing
+model at the pin's slew. After the tree and again on extracted wires the flow
+measures each bank against those registers and trims it with buffers at its
+pin. Delay added in buffers grows about 1.6 times from FF to SS, so the flow
+balances the average of the two corners. The bank's views are
 written with ``scan_en`` free, so that they keep the scan ports' checks for
 the top's shift mode.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
