@@ -133,3 +133,25 @@ also holds 8,427 um2 of SRAM.
      - 0
      - 3,197 (sign-off cell area)
      - `Bank clock tree for the insertion delay <bank-tree-1.rst>`_
+   * - top-clock-1
+     - lathe_gsu
+     - top balanced to the banks, buffer classes; whole sign-off passed but
+       ``record`` (figures moved as intended)
+     - 0 (worst slack +126.3, flat +90.3)
+     - 0
+     - +3.7 at FF (flat +3.7)
+     - 0
+     - 0
+     - 3,176 (sign-off cell area)
+     - `Top clock balance and buffer classes <top-clock-1.rst>`_
+   * - eco850-2
+     - both, 850 MHz
+     - ECO rounds for a 90 ps setup margin; bank +37.4 to +82.4 ps with 237
+       instances, top untouched
+     - 0 (router's extraction: bank +82.4, top +102.7)
+     - 0
+     - +13.8 bank, +6.1 top, at FF
+     - 0
+     - 0
+     - as bank-tree-1 and top-clock-1
+     - `850 MHz rounds for setup margin <eco850-2.rst>`_
