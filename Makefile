@@ -27,7 +27,7 @@ help:
 	@echo "make views         hand-off views of both levels and both revisions in build/views"
 	@echo "make pin-order     the committed bank pin order against the floorplan and both routed LEFs"
 	@echo "make signoff       both revisions to GDS, the sign-off command at every level and the project's own checks"
-	@echo "make release       make signoff under the release bars, recording the figures in runs/signoff.csv"
+	@echo "make release       make signoff under the release bars, against the figures in runs/signoff.csv"
 	@echo "make ci            the checks that CI runs"
 
 # reference model
@@ -51,8 +51,9 @@ SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe
   lathe_bank-eco-equivalence lathe_gsu-eco-equivalence lathe_bank-eco-unchanged lathe_gsu-eco-unchanged \
   signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 sim-edges views pin-order
 
-# SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails,
-# and --record writes each run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails
+# and every figure is compared with runs/signoff.csv. The command refuses --record
+# with --release, so the record is written by runs of its own.
 SIGNOFF_FLAGS ?=
 
 signoff-lathe_bank: lathe_bank-backend
@@ -84,9 +85,9 @@ signoff: lathe_bank-backend lathe_gsu-backend
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-# release: every level of both revisions under the release bars, figures recorded
+# release: every level of both revisions under the release bars
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 .PHONY: help test test-model cases ci signoff release signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
   signoff-lathe_gsu-850 own-checks-850
