@@ -7,8 +7,8 @@ placed inside it as ``u_bank0`` to ``u_bank7``. The chip places four engines.
 Two revisions are built: the 820 MHz layout and the 850 MHz layout made from
 it by timing ECO. Both have the same outline, pins and abstracts.
 
-Every figure below is taken from the layouts of run make-signoff-2 and from
-the views that ``make views`` writes from them.
+Every figure below is taken from the layouts of run release-1 and from the
+views that ``make views`` wrote from them in that run.
 
 Ports
 -----
@@ -138,7 +138,7 @@ Clocks
 The engine's Liberty gives the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The table lists the rising
 edge at an input transition of 20 ps, from the models that ``make views`` wrote
-for the 820 MHz revision. The 850 MHz models differ by at most 0.2 ps.
+for the 820 MHz revision. The 850 MHz models differ by at most 0.3 ps.
 
 .. list-table:: Insertion delay at the engine's clock pins (ps)
    :header-rows: 1
@@ -149,23 +149,23 @@ for the 820 MHz revision. The 850 MHz models differ by at most 0.2 ps.
      - ``ring_clk`` min
      - ``ring_clk`` max
    * - SS
-     - 397.5
-     - 500.2
+     - 386.7
+     - 471.9
      - 112.8
-     - 129.4
+     - 132.0
    * - TT
-     - 306.2
-     - 396.1
-     - 85.9
-     - 100.0
+     - 307.3
+     - 374.8
+     - 84.4
+     - 102.2
    * - FF
-     - 254.6
-     - 335.8
-     - 70.0
-     - 83.0
+     - 259.7
+     - 325.3
+     - 66.4
+     - 84.9
 
 The port budgets count from the mean clock arrival at the engine's registers,
-which sign-off measured in run make-signoff-2.
+which sign-off measured in run release-1.
 
 .. list-table:: Mean clock arrival at the engine's registers (ps)
    :header-rows: 1
@@ -174,14 +174,14 @@ which sign-off measured in run make-signoff-2.
      - ``clk``
      - ``ring_clk``
    * - SS
-     - 452.7
-     - 138.9
+     - 478.7
+     - 140.5
    * - TT
-     - 349.2
-     - 102.5
+     - 369.2
+     - 102.7
    * - FF
-     - 290.9
-     - 82.6
+     - 307.0
+     - 82.0
 
 The chip's tree must reach each engine's ``clk`` pin earlier than the chip's
 own registers at that engine's ports by the mean arrival above, so that the
@@ -189,10 +189,10 @@ four engines' ``clk`` pins are balanced to each other and to the chip's logic.
 Any error in this balance is taken from the chip's share of the port budgets.
 
 On ``ring_clk`` the engines exchange frames directly, so the skew between two
-neighbours on the ring sets a hold limit. The FF model gives at least 115.0 ps
-from ``ring_clk`` to any ``ring_out_*`` pin and at most 68.4 ps of hold at any
+neighbours on the ring sets a hold limit. The FF model gives at least 114.5 ps
+from ``ring_clk`` to any ``ring_out_*`` pin and at most 58.2 ps of hold at any
 ``ring_in_*`` pin. With the 8 ps hold uncertainty of the constraints, the
-``ring_clk`` pin of the receiving engine must be reached no more than 38 ps
+``ring_clk`` pin of the receiving engine must be reached no more than 48 ps
 after that of the sending engine. The wire between them only adds margin.
 Setup is far from binding at 10 ns.
 
@@ -262,7 +262,7 @@ the ``clk`` domain and pass through both chains of bank ``i``, and chain 8 is
 the ring domain. The scan flops have only an inverting output, so a chain
 inverts or not by the inverters along it. The table was traced with
 ``scripts/scan_chains.py`` in the final netlists of both revisions, which agree.
-The placed netlists of run make-signoff-2's scan check give the same flop
+The placed netlists of run release-1's scan check give the same flop
 counts and polarities.
 
 .. list-table:: Engine scan chains
@@ -311,13 +311,13 @@ of its own sign-off run.
      - current in VDD and in VSS
      - source
    * - 820 MHz
-     - 341.9 mW
-     - 542.6 mA
-     - ``build/signoff/lathe_gsu/report.json``, run make-signoff-2
+     - 342.7 mW
+     - 544.0 mA
+     - ``build/signoff/lathe_gsu/report.json``, run release-1
    * - 850 MHz
-     - 348.4 mW
-     - 553.1 mA
-     - ``build/signoff/lathe_gsu-850/report.json``, run make-signoff-2
+     - 349.4 mW
+     - 554.6 mA
+     - ``build/signoff/lathe_gsu-850/report.json``, run release-1
 
 The specification's static drop limit is 3% per rail over the engine, shared
 as 1.0% in the bank and 2.0% in the top. The engine's own drop is the sum of
@@ -325,7 +325,7 @@ the two, measured from its M7 pins. The chip's grid must therefore deliver the
 nominal 0.63 V at the engine's M7 pins, and its own drop up to those pins is
 outside the engine's 3%.
 
-.. list-table:: Static drop at SS, run make-signoff-2 (% of 0.63 V)
+.. list-table:: Static drop at SS, run release-1 (% of 0.63 V)
    :header-rows: 1
 
    * - revision, rail
@@ -333,21 +333,21 @@ outside the engine's 3%.
      - top
      - engine
    * - 820 MHz, VDD
-     - 0.180
-     - 1.474
-     - 1.654
+     - 0.188
+     - 1.479
+     - 1.667
    * - 820 MHz, VSS
-     - 0.156
-     - 1.412
-     - 1.568
+     - 0.158
+     - 1.417
+     - 1.575
    * - 850 MHz, VDD
-     - 0.187
-     - 1.502
-     - 1.689
+     - 0.194
+     - 1.508
+     - 1.701
    * - 850 MHz, VSS
-     - 0.162
-     - 1.439
-     - 1.601
+     - 0.161
+     - 1.444
+     - 1.606
 
 Views
 -----
@@ -398,10 +398,13 @@ Revisions
 ---------
 
 The 850 MHz revision was made by one ECO round at each level on the routed
-820 MHz databases (run eco850-1). It resized 69 cells of the bank and 38 cells
-of the top and moved one cell of the top. Floorplan, pins, SRAM placement and
-clock tree are unchanged, and the LEF files of both levels are identical
-between the revisions.
+820 MHz databases (runs eco850-2 and release-1). The bank's round touched 237
+instances (63 resized, 161 swapped between RVT and LVT, 13 buffers added, 15
+moved) for a setup margin of 90 ps. The top met that margin already and its
+round touched nothing, so the top's layout is the 820 MHz one with the
+850 MHz banks inside. Floorplan, pins, SRAM placement and clock tree are
+unchanged, and the LEF files of both levels are identical between the
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -416,15 +419,15 @@ between the revisions.
      - 36.6 ps
      - 36.6 ps
    * - engine power at SS
-     - 341.9 mW
-     - 348.4 mW
+     - 342.7 mW
+     - 349.4 mW
    * - bank power at SS
-     - 41.93 mW
-     - 42.73 mW
-   * - sign-off in run make-signoff-2
+     - 42.07 mW
+     - 42.87 mW
+   * - sign-off under the release bars, run release-1
      - SIGNOFF PASS at both levels
-     - bank SIGNOFF PASS, top SIGNOFF OPEN on its static drop against the
-       top's share of 1.5% that applied then
+     - bank SIGNOFF PASS; top 30 checks passed, ``frozen`` open, since the
+       sign-off command cannot compare a layout that equals its start
 
-The 850 MHz views are built only after the 820 MHz sign-off runs, because the
-ECO rounds read their power reports.
+The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels,
+without waiting for their sign-off runs.

@@ -264,8 +264,14 @@ swapped. It runs in CI.
 
 ``make lathe_bank-eco-equivalence`` and ``make lathe_gsu-eco-equivalence``
 prove the netlist of each 850 MHz ECO round equal to the RTL in the same way,
-the top with its banks as black boxes. Both proofs passed on the rounds of run
-eco850-1. Sign-off's ``frozen`` and ``equiv`` checks of the 850 MHz
-configurations then compare the round's layout with the 820 MHz layout and the
-synthesized netlist. The scan shift and four-state reset checks run on the
+the top with its banks as black boxes, and equal to the frozen 820 MHz
+netlist of its level with registers paired by name. All four proofs passed on
+the rounds of runs eco850-2 and release-1, and the proofs against the frozen
+netlists failed (NOT-EQUIVALENT, exit 1) on copies with one AND2 turned into
+an OR2 (``make LEVEL-eco-equivalence-fault``). Sign-off's ``frozen`` and
+``equiv`` checks of the 850 MHz configurations then compare the round's
+layout with the 820 MHz layout and the synthesized netlist. The top's round
+touched nothing, and sign-off's ``frozen`` check stops on a layout that
+equals its start, so ``make lathe_gsu-eco-unchanged`` compares the two DEFs
+and netlists byte for byte in its place. The scan shift and four-state reset checks run on the
 placed netlists only, which the rounds do not change.

@@ -155,3 +155,16 @@ also holds 8,427 um2 of SRAM.
      - 0
      - as bank-tree-1 and top-clock-1
      - `850 MHz rounds for setup margin <eco850-2.rst>`_
+   * - release-1
+     - both, both revisions
+     - ``make release`` from a clean checkout of commit 3586ebe, 105 min;
+       SIGNOFF PASS at three levels, 850 MHz top failed only ``frozen`` (a
+       fault of the command), every own check passed
+     - 0 (worst slack: 820 MHz bank +90.5, top +126.3; 850 MHz bank +91.3,
+       top +100.4)
+     - 0
+     - +3.7 (top) to +13.2 (bank) at FF
+     - 0
+     - 0
+     - bank 3,197, top 3,176 (sign-off cell area)
+     - `Release 1.0 run <release-1.rst>`_
