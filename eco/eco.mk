@@ -12,11 +12,11 @@ eco_scripts := eco/round.tcl eco/inventory.tcl tools/hooks/eco.tcl flow/common/l
   flow/common/report.tcl flow/common/report_clock.tcl
 
 # A stage runs again when the content of its inputs changes, not their dates, or
-# when a trial sets ECO_SETUP_MARGIN or ECO_TOUCH_LIMIT_PCT.
+# when a trial sets ECO_SETUP_MARGIN, ECO_HOLD_MARGIN or ECO_TOUCH_LIMIT_PCT.
 define eco_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out eco-force,$^); echo "period_ps $(ECO_PERIOD)"; \
-	  echo "overrides $(ECO_SETUP_MARGIN) $(ECO_TOUCH_LIMIT_PCT)"; } > $@.new
+	  echo "overrides $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_TOUCH_LIMIT_PCT)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

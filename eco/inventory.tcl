@@ -70,12 +70,14 @@ proc eco_worst {slacks check} {
 # layout unchanged.
 proc eco_check_round {round} {
   if {[llength [dict get $round touched]] == 0} {
-    if {[dict get $round setup_before] < [dict get $round margin] || [dict get $round hold] < 0} {
-      error [format "the round changed nothing (setup %.1f ps at %s, margin %.1f ps): the repair found no change" \
-        [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin]]
+    if {[dict get $round setup_before] < [dict get $round margin] || [dict get $round hold] < 0 \
+        || [dict get $round hold_before] < [dict get $round hold_margin]} {
+      error [format "the round changed nothing (setup %.1f ps at %s, margin %.1f ps; hold %.1f ps, margin %.1f ps): the repair found no change" \
+        [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin] \
+        [dict get $round hold_before] [dict get $round hold_margin]]
     }
-    puts [format "eco: this level needs no change (setup %.1f ps at %s, margin %.1f ps), its layout is kept" \
-      [dict get $round setup_before] [dict get $round setup_corner] [dict get $round margin]]
+    puts [format "eco: this level needs no change (setup %.1f ps at %s, hold %.1f ps), its layout is kept" \
+      [dict get $round setup_before] [dict get $round setup_corner] [dict get $round hold_before]]
     return
   }
   set frozen_touched {}

@@ -7,4 +7,7 @@ set touch_limit_pct 3.0
 # setup margin for the second stepping, derived in the specification
 set eco_setup_margin 90
 
+# hold margin at both corners for the second stepping, derived in the specification
+set eco_hold_margin 12
+
 source [file join [file dirname [info script]] round.tcl]

@@ -18,13 +18,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join $::env(LAYOUT_HOOKS) eco.tcl]
 
 # round limits
-# Setup is repaired to the level's margin (eco_setup_margin, set by the level's
-# script) on the router's own extraction. Hold is only repaired where it misses,
-# since the period does not move it.
+# Setup at SS and hold at both corners are repaired up to the level's margins
+# (eco_setup_margin and eco_hold_margin, set by the level's script) on the router's
+# own extraction. Hold repair touches only the ends under its margin.
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
-set eco_hold_margin 0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+foreach name {eco_setup_margin eco_hold_margin} {
+  if {![info exists $name]} {
+    error "the level's script sets no $name"
+  }
+}
 if {[info exists ::env(ECO_TOUCH_LIMIT_PCT)]} {
   set touch_limit_pct [expr {min($touch_limit_pct, $::env(ECO_TOUCH_LIMIT_PCT))}]
 }
@@ -38,8 +45,8 @@ foreach corner $corners {
 set slacks_before [eco_slacks $corners]
 set setup_before [dict get $slacks_before setup $setup_corner]
 set hold_before [eco_worst $slacks_before hold]
-puts [format "eco: start at %s ps, setup %.1f ps, hold %.1f ps, margin %.1f ps" $::env(CLK_PERIOD) \
-  $setup_before $hold_before $eco_setup_margin]
+puts [format "eco: start at %s ps, setup %.1f ps, hold %.1f ps, margins %.1f ps setup, %.1f ps hold" \
+  $::env(CLK_PERIOD) $setup_before $hold_before $eco_setup_margin $eco_hold_margin]
 set before [eco_inventory]
 
 # frozen objects
@@ -167,8 +174,8 @@ source [file join $common report_clock.tcl]
 set level [[ord::get_db_block] getName]
 set instances [dict size $before]
 set summary [open [file join $reports ${stage}_round.txt] w]
-puts $summary [format "%s at %s ps, setup margin %.1f ps, touch share %.1f%% of %d instances" \
-  $level $::env(CLK_PERIOD) $eco_setup_margin $touch_limit_pct $instances]
+puts $summary [format "%s at %s ps, setup margin %.1f ps, hold margin %.1f ps, touch share %.1f%% of %d instances" \
+  $level $::env(CLK_PERIOD) $eco_setup_margin $eco_hold_margin $touch_limit_pct $instances]
 puts $summary ""
 puts $summary ".. list-table::"
 puts $summary "   :header-rows: 1"
@@ -218,4 +225,5 @@ puts [format "eco: %d of %d instances touched (%.2f%%), setup %.1f to %.1f ps, h
 eco_check_round [dict create touched $touched frozen $frozen_names touched_pct $touched_pct \
   touch_limit_pct $touch_limit_pct router_violations $router_violations \
   antenna_violations $antenna_violations setup $setup_after hold $hold_after \
-  setup_before $setup_before setup_corner [string toupper $setup_corner] margin $eco_setup_margin]
+  setup_before $setup_before setup_corner [string toupper $setup_corner] margin $eco_setup_margin \
+  hold_before $hold_before hold_margin $eco_hold_margin]
