@@ -75,8 +75,8 @@ own-checks-850:
 	  SIGNOFF_OUT_lathe_bank=$(BUILD)/signoff/lathe_bank-850 SIGNOFF_OUT_lathe_gsu=$(BUILD)/signoff/lathe_gsu-850 \
 	  ROUTED_BANK_DEF=$(ECO_BANK)/final.def LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-850
 
-# The ECO rounds read the 820 MHz sign-off's power reports, so the revision is built
-# by the steps that need it, after those runs.
+# The 850 MHz revision is built by the steps that need it, after the 820 MHz runs,
+# so that a failing round does not stop the 820 MHz sign-off.
 signoff: lathe_bank-backend lathe_gsu-backend
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
