@@ -8,8 +8,32 @@ ECO_GSU := $(ECO_BUILD)/lathe_gsu
 ECO_BANK_VIEWS := $(ECO_BANK)/views
 
 eco_platform := $(FLOW_HOME)/platforms/asap7
-eco_scripts := eco/round.tcl eco/inventory.tcl tools/hooks/eco.tcl flow/common/libraries.tcl flow/common/constraints.tcl \
-  flow/common/report.tcl flow/common/report_clock.tcl
+eco_scripts := eco/start.tcl eco/hold.tcl eco/round.tcl eco/session.tcl eco/inventory.tcl tools/hooks/eco.tcl \
+  flow/common/libraries.tcl flow/common/constraints.tcl flow/common/report.tcl flow/common/report_clock.tcl
+
+# A round runs in three sessions. start measures the 820 MHz layout. hold repairs
+# hold at the fast corner alone on the parasitics that the level's 820 MHz sign-off
+# run extracted, which must be of the same layout. round repairs setup, counts the
+# changes of both and writes the round's layout and record.
+# $(1) level, $(2) its 820 MHz build, $(3) environment, $(4) round folder
+define eco_sessions
+	$(PYTHON) eco/parasitics_match.py --report $(BUILD)/signoff/$(1)/report.json --def $(2)/final.def
+	ECO_STAGE=start ECO_START=$(abspath $(2)/route.odb) $(3) \
+	  $(call run_stage,eco/$(1)_850.tcl,$(4)/eco_start.log) > /dev/null \
+	  || { rm -f $(4)/eco_start.tcl; tail -n 20 $(4)/eco_start.log; exit 1; }
+	ECO_STAGE=hold ECO_START=$(abspath $(2)/route.odb) ECO_SIGNOFF_SPEF=$(abspath $(BUILD)/signoff/$(1)/parasitics/FF.spef) $(3) \
+	  $(call run_stage,eco/$(1)_850.tcl,$(4)/eco_hold.log) > /dev/null \
+	  || { rm -f $(4)/hold.odb; tail -n 20 $(4)/eco_hold.log; exit 1; }
+	ECO_STAGE=round ECO_START=$(abspath $(4)/hold.odb) $(3) \
+	  $(call run_stage,eco/$(1)_850.tcl,$(4)/eco.log) > /dev/null \
+	  || { rm -f $(4)/route.odb $(4)/final.def $(4)/final.v; tail -n 20 $(4)/eco.log; exit 1; }
+endef
+
+# the 820 MHz sign-off run that the hold stage reads, where none has run
+$(BUILD)/signoff/lathe_bank/report.json $(BUILD)/signoff/lathe_bank/parasitics/FF.spef &:
+	$(MAKE) --no-print-directory signoff-lathe_bank
+$(BUILD)/signoff/lathe_gsu/report.json $(BUILD)/signoff/lathe_gsu/parasitics/FF.spef &:
+	$(MAKE) --no-print-directory signoff-lathe_gsu
 
 # A stage runs again when the content of its inputs changes, not their dates, or
 # when a trial sets ECO_SETUP_MARGIN, ECO_HOLD_MARGIN or ECO_TOUCH_LIMIT_PCT.
@@ -27,17 +51,16 @@ $(ECO_BUILD)/%_func_850.sdc: constraints/%_func.sdc eco/%_850.sdc
 
 # bank round
 eco_bank_inputs := eco/lathe_bank_850.tcl $(eco_scripts) flow/lathe_bank/settings.tcl \
-  $(ECO_BUILD)/lathe_bank_func_850.sdc $(BANK_BUILD)/route.odb
+  $(ECO_BUILD)/lathe_bank_func_850.sdc $(BANK_BUILD)/route.odb $(BUILD)/signoff/lathe_bank/parasitics/FF.spef
 eco_bank_environment := CLK_PERIOD=$(ECO_PERIOD) BANK_BUILD=$(abspath $(ECO_BANK)) \
   BANK_SDC=$(abspath $(ECO_BUILD)/lathe_bank_func_850.sdc)
 
 $(ECO_BANK)/stamps/eco.sha256: $(eco_bank_inputs) eco-force
 	$(eco_stamp)
 
-$(ECO_BANK)/route.odb: $(ECO_BANK)/stamps/eco.sha256
-	ECO_START=$(abspath $(BANK_BUILD)/route.odb) $(eco_bank_environment) \
-	  $(call run_stage,eco/lathe_bank_850.tcl,$(ECO_BANK)/eco.log) > /dev/null \
-	  || { rm -f $@ $(ECO_BANK)/final.def $(ECO_BANK)/final.v; tail -n 20 $(ECO_BANK)/eco.log; exit 1; }
+$(ECO_BANK)/route.odb: $(ECO_BANK)/stamps/eco.sha256 | $(BUILD)/signoff/lathe_bank/report.json
+	@mkdir -p $(ECO_BANK)
+	$(call eco_sessions,lathe_bank,$(BANK_BUILD),$(eco_bank_environment),$(ECO_BANK))
 
 $(ECO_BANK)/final.def $(ECO_BANK)/final.v: $(ECO_BANK)/route.odb
 	@test -f $@ || { echo "$@ is missing; remove $< and run the round again"; exit 1; }
@@ -73,17 +96,17 @@ eco_bank_views := $(foreach corner,ss ff tt,$(ECO_BANK_VIEWS)/lathe_bank_$(corne
 
 # top round, on the bank's 850 MHz views
 eco_gsu_inputs := eco/lathe_gsu_850.tcl $(eco_scripts) flow/lathe_gsu/settings.tcl \
-  $(ECO_BUILD)/lathe_gsu_func_850.sdc $(GSU_BUILD)/route.odb $(eco_bank_views)
+  $(ECO_BUILD)/lathe_gsu_func_850.sdc $(GSU_BUILD)/route.odb $(eco_bank_views) \
+  $(BUILD)/signoff/lathe_gsu/parasitics/FF.spef
 eco_gsu_environment := CLK_PERIOD=$(ECO_PERIOD) GSU_BUILD=$(abspath $(ECO_GSU)) \
   GSU_SDC=$(abspath $(ECO_BUILD)/lathe_gsu_func_850.sdc) BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS))
 
 $(ECO_GSU)/stamps/eco.sha256: $(eco_gsu_inputs) eco-force
 	$(eco_stamp)
 
-$(ECO_GSU)/route.odb: $(ECO_GSU)/stamps/eco.sha256
-	ECO_START=$(abspath $(GSU_BUILD)/route.odb) $(eco_gsu_environment) \
-	  $(call run_stage,eco/lathe_gsu_850.tcl,$(ECO_GSU)/eco.log) > /dev/null \
-	  || { rm -f $@ $(ECO_GSU)/final.def $(ECO_GSU)/final.v; tail -n 20 $(ECO_GSU)/eco.log; exit 1; }
+$(ECO_GSU)/route.odb: $(ECO_GSU)/stamps/eco.sha256 | $(BUILD)/signoff/lathe_gsu/report.json
+	@mkdir -p $(ECO_GSU)
+	$(call eco_sessions,lathe_gsu,$(GSU_BUILD),$(eco_gsu_environment),$(ECO_GSU))
 
 $(ECO_GSU)/final.def $(ECO_GSU)/final.v: $(ECO_GSU)/route.odb
 	@test -f $@ || { echo "$@ is missing; remove $< and run the round again"; exit 1; }

@@ -102,3 +102,110 @@ proc eco_check_round {round} {
     error [format "the round ends with setup %.1f ps and hold %.1f ps" [dict get $round setup] [dict get $round hold]]
   }
 }
+
+# The clock network and the SRAMs and banks are kept out of every repair; returns
+# the names of the instances held so.
+proc eco_freeze {} {
+  set block [ord::get_db_block]
+  set frozen_insts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend frozen_insts [$iterm getInst]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend frozen_insts $inst
+    }
+  }
+  set frozen_names {}
+  foreach inst [lsort -unique $frozen_insts] {
+    $inst setDoNotTouch 1
+    lappend frozen_names [$inst getName]
+  }
+  return $frozen_names
+}
+
+# After the repairs of a session (which opened with remove_fillers and
+# global_route -start_incremental): only new and resized cells move, the wires of
+# every net on a cell changed or moved since the inventory 'before' are routed
+# again, and the rows are filled.
+proc eco_route_changes {before route_layers drc_report fillers} {
+  set changes [eco_compare $before [eco_inventory]]
+  set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes vt_swapped]]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changes [eco_compare $before [eco_inventory]]
+  set block [ord::get_db_block]
+  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes vt_swapped] \
+      [dict get $changes moved]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_layers -output_drc $drc_report -verbose 1
+  filler_placement $fillers
+  global_connect
+}
+
+# Every driver of a loaded net must carry parasitics from the SPEF just read. An
+# output that drives nothing (a full adder's unused carry) has no wire to extract.
+proc eco_check_annotation {spef} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $text -> \
+      missing listed partial]} {
+    error "report_parasitic_annotation gave no counts for $spef: $text"
+  }
+  set block [ord::get_db_block]
+  set loaded {}
+  set pins [regexp -all -inline {\S+} $listed]
+  if {[llength $pins] != $missing} {
+    error "report_parasitic_annotation counted $missing unannotated drivers and listed [llength $pins]"
+  }
+  foreach pin $pins {
+    set pin [string map {\\ {}} $pin]
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      lappend loaded $pin
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $pin
+    }
+  }
+  if {[llength $loaded] > 0 || $partial > 0} {
+    error "$spef leaves [llength $loaded] loaded drivers unannotated ([lrange $loaded 0 4]) and $partial partially annotated"
+  }
+  puts "eco: $spef annotates every loaded driver; $missing drive nothing"
+}
+
+# hold ends under a slack at one corner, in every mode (scan_en free)
+proc eco_hold_ends {corner slack_ps} {
+  unset_case_analysis [get_ports scan_en]
+  set ends [llength [find_timing_paths -corner $corner -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $slack_ps]]
+  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list $ends $worst]
+}

@@ -7,7 +7,10 @@ set touch_limit_pct 3.0
 # setup margin for the second stepping, derived in the specification
 set eco_setup_margin 90
 
-# hold margin at both corners for the second stepping, derived in the specification
+# hold margin for the second stepping, derived in the specification, at the fast
+# corner where hold binds
 set eco_hold_margin 12
+set hold_corner ff
 
-source [file join [file dirname [info script]] round.tcl]
+# the round's sessions: start, hold, round (ECO_STAGE, set by the make rule)
+source [file join [file dirname [info script]] $::env(ECO_STAGE).tcl]
