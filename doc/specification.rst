@@ -882,11 +882,18 @@ swap cells between the RVT and LVT libraries, add buffers and move cells. It
 may touch at most 3% of a bank's instances and 5% of the top's, fill cells
 left out of both counts.
 
-Each round times its level at 1176.4 ps on the router's own extraction. It
-repairs setup at SS and hold at both corners up to the margins for the
-second stepping given below, and hold repair touches only the ends under its
-margin. Clock nets, clock-tree
-cells and SRAMs are dont_touch, and SLVT stays barred outside the clock tree.
+Each round times its level at 1176.4 ps and repairs it up to the margins for
+the second stepping given below, in three sessions. The first measures the
+820 MHz layout on the router's own extraction at SS and FF. The second
+repairs hold at FF, the corner where it binds, up to the hold margin. It
+loads FF alone and reads the parasitics that the level's 820 MHz sign-off
+run extracted from the same layout, as sign-off times it, and make refuses
+parasitics of another layout. The third opens the second's layout with both
+corners on the router's extraction, repairs setup at SS up to the setup
+margin and any hold end that misses, and counts every change against the
+820 MHz layout. Hold repair touches only the ends under its margin. Clock
+nets, clock-tree cells and SRAMs are dont_touch, and SLVT stays barred
+outside the clock tree.
 New and resized cells are then placed with every other cell held, the nets of
 changed or moved cells are routed again, and the rows are filled. A round
 fails when it changed a frozen object, touched more than its share, left a
@@ -906,20 +913,21 @@ lowered the top's hold at FF from +13.9 to +6.5 ps), so the top's round
 repairs no setup. No power is recovered, because the static drop is within
 the shares of 1.0% and 2.0%.
 
-The hold margin is 12 ps at both levels, on the router's extraction like
-the setup margin. Hold does not follow the period, and a hold miss on silicon
-cannot be cured by a slower clock, so the second stepping takes hold margin
-where it is cheap. The 820 MHz top ends with +3.7 ps at FF by sign-off (run
-release-1), the thinnest figure of the engine, because its flow repairs hold
-to 6 ps on the router's extraction. The bank has +13.7 ps there. A margin of
-12 ps gives the top the bank's margin on the same extraction. On the router's
-extraction of the 820 MHz top, 93 ends are under it at FF (42 under 10 ps,
-208 under 15 ps), none at SS, and none in the bank, so the bank's round is
-unchanged by it. Sign-off reads the top's hold ends lower than the router's
-extraction does: its extraction gave the four clock nets compared 10 to 20%
-more capacitance, and it picks the reference register of each port budget at
-each corner alone, while a round with both corners loaded picks one for
-both. Run eco850-3 gives the figures.
+The hold margin is 12 ps at FF at both levels, by sign-off's parasitics.
+Hold does not follow the period, and a hold miss on silicon cannot be cured
+by a slower clock, so the second stepping takes hold margin where it is
+cheap. The 820 MHz top ends with +3.7 ps at FF by sign-off (run release-1),
+the thinnest figure of the engine, because its flow repairs hold to 6 ps on
+the router's extraction with both corners loaded, and sign-off reads the
+top's hold ends up to 6 ps lower. Sign-off's extraction gave the four clock
+nets compared 10 to 20% more capacitance than the router's, and it picks the
+reference register of each port budget at each corner alone, while a
+session with both corners loaded picks one for both. The bank has +13.2 ps
+by sign-off. A margin of 12 ps gives the top about the bank's margin. On
+sign-off's parasitics at FF alone, 145 ends of the 820 MHz top are under it
+and none of the bank's, so the bank's round is unchanged by it. A first
+trial on the router's extraction with both corners loaded (run eco850-3)
+reached +12.1 ps there, which sign-off read as +6.3 ps.
 
 The bank's round runs first, and its views at 850 MHz, one corner a session,
 are the top's. The setup uncertainty of ``clk`` stays at 36.6 ps, the 820 MHz
