@@ -168,3 +168,15 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 3,197, top 3,176 (sign-off cell area)
      - `Release 1.0 run <release-1.rst>`_
+   * - eco850-3
+     - both, 850 MHz
+     - ECO rounds with a 12 ps hold margin at FF; trial 1 on the router's
+       extraction, kept trial 2 with a hold stage at FF alone on sign-off's
+       parasitics: bank unchanged, top 150 instances (142 buffers)
+     - 0 (sign-off: top +100.4)
+     - 0
+     - top at FF by sign-off +3.7 to +12.1 (trial 1: +6.3)
+     - 0
+     - 0 (trial 1); trial 2 in the release run
+     - top 3,186 (sign-off cell area)
+     - `850 MHz rounds with a hold margin <eco850-3.rst>`_
