@@ -148,9 +148,9 @@ Limits, errors and mode changes
      - The clock network and SRAMs are dont_touch in every round, and a
        round fails if it changed one; the revision's sign-off configurations
        freeze ports, logic, clock tree, pins, pin order and outline.
-     - Round checks and sign-off ``frozen`` of the 850 MHz bank; the
-       untouched top by ``make lathe_gsu-eco-unchanged`` (runs eco850-2,
-       release-1).
+     - Round checks and sign-off ``frozen`` of both 850 MHz levels (runs
+       eco850-3, release-2); ``make LEVEL-eco-unchanged`` for a round that
+       touches nothing (run eco850-2).
    * - L7
      - A ring reset clears the operands with the request, and the core can
        capture reset values during synchronizer lag.

@@ -398,13 +398,13 @@ Revisions
 ---------
 
 The 850 MHz revision was made by one ECO round at each level on the routed
-820 MHz databases (runs eco850-2 and release-1). The bank's round touched 237
+820 MHz databases (runs eco850-3 and release-2). The bank's round touched 237
 instances (63 resized, 161 swapped between RVT and LVT, 13 buffers added, 15
-moved) for a setup margin of 90 ps. The top met that margin already and its
-round touched nothing, so the top's layout is the 820 MHz one with the
-850 MHz banks inside. Floorplan, pins, SRAM placement and clock tree are
-unchanged, and the LEF files of both levels are identical between the
-revisions.
+moved) for a setup margin of 90 ps. The top met that margin already; its
+round added 142 hold buffers and resized 8 cells (150 instances) for a hold
+margin of 12 ps at FF, which the 820 MHz top lacks (+3.7 ps there). Floorplan,
+pins, SRAM placement and clock tree are unchanged, and the LEF files of both
+levels are identical between the revisions.
 
 .. list-table::
    :header-rows: 1
@@ -429,5 +429,6 @@ revisions.
      - bank SIGNOFF PASS; top 30 checks passed, ``frozen`` open, since the
        sign-off command cannot compare a layout that equals its start
 
-The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels,
-without waiting for their sign-off runs.
+The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels
+and from the parasitics of their 820 MHz sign-off runs, which the rounds'
+hold stage reads; make runs those sign-off runs first where none has run.

@@ -266,12 +266,17 @@ swapped. It runs in CI.
 prove the netlist of each 850 MHz ECO round equal to the RTL in the same way,
 the top with its banks as black boxes, and equal to the frozen 820 MHz
 netlist of its level with registers paired by name. All four proofs passed on
-the rounds of runs eco850-2 and release-1, and the proofs against the frozen
+the rounds of runs eco850-3 and release-2, and the proofs against the frozen
 netlists failed (NOT-EQUIVALENT, exit 1) on copies with one AND2 turned into
 an OR2 (``make LEVEL-eco-equivalence-fault``). Sign-off's ``frozen`` and
 ``equiv`` checks of the 850 MHz configurations then compare the round's
-layout with the 820 MHz layout and the synthesized netlist. The top's round
-touched nothing, and sign-off's ``frozen`` check stops on a layout that
-equals its start, so ``make lathe_gsu-eco-unchanged`` compares the two DEFs
-and netlists byte for byte in its place. The scan shift and four-state reset checks run on the
+layout with the 820 MHz layout and the synthesized netlist; both levels'
+rounds now change cells, so ``frozen`` judges both. A round that touches
+nothing leaves a layout equal to its start, on which sign-off's ``frozen``
+check stops, so ``make LEVEL-eco-unchanged`` compares the two DEFs and
+netlists byte for byte in that case. The round's hold stage reads the 820 MHz
+sign-off run's parasitics only if that run judged the same DEF
+(``eco/parasitics_match.py``, seen to fail on a DEF with one byte changed),
+and stops if a loaded driver is left unannotated (seen to fail on the bank's
+parasitics given for the top). The scan shift and four-state reset checks run on the
 placed netlists only, which the rounds do not change.
