@@ -7,7 +7,7 @@ placed inside it as ``u_bank0`` to ``u_bank7``. The chip places four engines.
 Two revisions are built: the 820 MHz layout and the 850 MHz layout made from
 it by timing ECO. Both have the same outline, pins and abstracts.
 
-Every figure below is taken from the layouts of run release-1 and from the
+Every figure below is taken from the layouts of run release-2 and from the
 views that ``make views`` wrote from them in that run.
 
 Ports
@@ -165,7 +165,7 @@ for the 820 MHz revision. The 850 MHz models differ by at most 0.3 ps.
      - 84.9
 
 The port budgets count from the mean clock arrival at the engine's registers,
-which sign-off measured in run release-1.
+which sign-off measured in run release-2.
 
 .. list-table:: Mean clock arrival at the engine's registers (ps)
    :header-rows: 1
@@ -189,12 +189,16 @@ four engines' ``clk`` pins are balanced to each other and to the chip's logic.
 Any error in this balance is taken from the chip's share of the port budgets.
 
 On ``ring_clk`` the engines exchange frames directly, so the skew between two
-neighbours on the ring sets a hold limit. The FF model gives at least 114.5 ps
+neighbours on the ring sets a hold limit. The 820 MHz FF model gives at least 114.5 ps
 from ``ring_clk`` to any ``ring_out_*`` pin and at most 58.2 ps of hold at any
 ``ring_in_*`` pin. With the 8 ps hold uncertainty of the constraints, the
 ``ring_clk`` pin of the receiving engine must be reached no more than 48 ps
 after that of the sending engine. The wire between them only adds margin.
-Setup is far from binding at 10 ns.
+Setup is far from binding at 10 ns. In the 850 MHz FF model, whose top has
+the round's hold buffers, the largest hold requirement in the
+``ring_in_*`` tables is 70.2 ps against 81.8 ps at 820 MHz (over every
+table entry), and the least ``ring_clk`` to ``ring_out_*`` entry is the
+same, so the 48 ps limit holds for both revisions.
 
 Resets
 ------
@@ -262,7 +266,7 @@ the ``clk`` domain and pass through both chains of bank ``i``, and chain 8 is
 the ring domain. The scan flops have only an inverting output, so a chain
 inverts or not by the inverters along it. The table was traced with
 ``scripts/scan_chains.py`` in the final netlists of both revisions, which agree.
-The placed netlists of run release-1's scan check give the same flop
+The placed netlists of run release-2's scan check give the same flop
 counts and polarities.
 
 .. list-table:: Engine scan chains
@@ -313,11 +317,11 @@ of its own sign-off run.
    * - 820 MHz
      - 342.7 mW
      - 544.0 mA
-     - ``build/signoff/lathe_gsu/report.json``, run release-1
+     - ``build/signoff/lathe_gsu/report.json``, run release-2
    * - 850 MHz
      - 349.4 mW
      - 554.6 mA
-     - ``build/signoff/lathe_gsu-850/report.json``, run release-1
+     - ``build/signoff/lathe_gsu-850/report.json``, run release-2
 
 The specification's static drop limit is 3% per rail over the engine, shared
 as 1.0% in the bank and 2.0% in the top. The engine's own drop is the sum of
@@ -325,7 +329,7 @@ the two, measured from its M7 pins. The chip's grid must therefore deliver the
 nominal 0.63 V at the engine's M7 pins, and its own drop up to those pins is
 outside the engine's 3%.
 
-.. list-table:: Static drop at SS, run release-1 (% of 0.63 V)
+.. list-table:: Static drop at SS, run release-2 (% of 0.63 V)
    :header-rows: 1
 
    * - revision, rail
@@ -424,10 +428,12 @@ levels are identical between the revisions.
    * - bank power at SS
      - 42.07 mW
      - 42.87 mW
-   * - sign-off under the release bars, run release-1
+   * - worst hold at FF by sign-off, run release-2
+     - bank +13.2 ps, top +3.7 ps
+     - bank +12.1 ps, top +12.1 ps
+   * - sign-off under the release bars, run release-2
      - SIGNOFF PASS at both levels
-     - bank SIGNOFF PASS; top 30 checks passed, ``frozen`` open, since the
-       sign-off command cannot compare a layout that equals its start
+     - SIGNOFF PASS at both levels, ``frozen`` included
 
 The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels
 and from the parasitics of their 820 MHz sign-off runs, which the rounds'

@@ -732,7 +732,7 @@ registers between and east of them.
 The outlines were fixed at RTL freeze as goals on the die area: the bank at
 22,000 to 22,430 um2 (54% utilization at the frozen netlist's area) and the top
 at most 238,800 um2. The routed bank measures 188.136 x 118.8 um (22,350.6 um2)
-and the top 443.394 x 538.38 um (238,714 um2), run release-1.
+and the top 443.394 x 538.38 um (238,714 um2), run release-2.
 
 Power grid
 ~~~~~~~~~~

@@ -132,7 +132,8 @@ setup +100.4 ps at SS, hold at FF +12.1 ps (a scan hop in
 ``u_status_return``), at TT +23.6 ps, at SS +37.5 ps; ``frozen`` unchanged in
 ports, logic, clock tree, pins, pin order and outline. The record of
 lathe_gsu-850 was then written by an ``--only placement,slack,power
---record`` run. The whole sign-off of both revisions is in the release run.
+--record`` run. The whole sign-off of both revisions is in run release-2,
+which rebuilt these rounds byte for byte.
 
 Not done
 --------

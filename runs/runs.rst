@@ -177,6 +177,19 @@ also holds 8,427 um2 of SRAM.
      - 0
      - top at FF by sign-off +3.7 to +12.1 (trial 1: +6.3)
      - 0
-     - 0 (trial 1); trial 2 in the release run
+     - 0 (trial 1; trial 2 in run release-2)
      - top 3,186 (sign-off cell area)
      - `850 MHz rounds with a hold margin <eco850-3.rst>`_
+   * - release-2
+     - both, both revisions
+     - ``make release`` from a clean checkout of commit cdf513a, 97 min;
+       SIGNOFF PASS at all four levels, every own check passed
+     - 0 (worst slack: 820 MHz bank +90.5, top +126.3; 850 MHz bank +91.3,
+       top +100.4)
+     - 0
+     - at FF: 820 MHz top +3.7, bank +13.2; 850 MHz top +12.1, bank +12.1
+     - 0
+     - 0
+     - bank 3,197, top 3,176 (820 MHz) and 3,186 (850 MHz), sign-off cell
+       area
+     - `Release 1.0 run, second attempt <release-2.rst>`_
