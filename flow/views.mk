@@ -15,7 +15,7 @@ define views_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BANK_BUILD)/final.spef $(GSU_BUILD)/final.spef $(ECO_BANK)/final.spef $(ECO_GSU)/final.spef: %/final.spef: %/route.odb
+$(ECO_BANK)/final.spef $(ECO_GSU)/final.spef: %/final.spef: %/route.odb
 	@test -f $@ || { echo "$@ is missing; remove $< and route again"; exit 1; }
 
 # abstract and timing models of the top, each corner in a session of its own

@@ -38,6 +38,8 @@ close $file
 source [file join $common constraints.tcl]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_mean.tcl]
+
 # timing model, and the abstract once
 write_timing_model -corner $view_corner -library_name ${design}_$view_corner \
   [file join $views ${design}_$view_corner.lib]

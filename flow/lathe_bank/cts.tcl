@@ -41,16 +41,59 @@ detailed_placement
 # tree
 # The buffers and the clock gates, which the tree builder sizes, are SLVT. Against LVT
 # that takes about 20 ps off the insertion delay at SS, and SLVT is freed for the tree
-# alone. A slew aim of 45 ps at SS (about 33 at TT) gives one level less than the
-# libraries' 37.5. The tree builder gives each SRAM a leaf buffer of its own beside the
-# register leaves, so the SRAMs stay on the register tree.
+# alone. The tree builder gives each SRAM a leaf buffer of its own beside the register
+# leaves, so the SRAMs stay on the register tree. Slew aims of 35 to 60 ps at SS were
+# laid out with the root at the pin (below): 50 ps gave the latest sink (190.3 ps) and
+# the narrowest spread; 45 ps left one first-level branch 75 ps long (194.7 ps), 35,
+# 48 and 52 ps ended at 205 to 221 ps.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gates [get_lib_cells ICG*_ASAP7_75t_SL]
 set other_gates [get_lib_cells {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}]
 unset_dont_use [get_lib_cells $clock_buffers]
 unset_dont_use $clock_gates
 set_dont_use $other_gates
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_slew 45
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_slew 50
+
+# root buffer at the clk pin
+# The tree builder puts the root at the middle of its first level, 70 um from the pin,
+# and the port's driver then drives that wire alone. At the pin, the root's strong
+# output drives it.
+set clk_term [$block findBTerm clk]
+set root_inst {}
+foreach iterm [[$clk_term getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_inst [$iterm getInst]
+  }
+}
+if {[llength $root_inst] != 1} {
+  error "clk drives [llength $root_inst] cells, expected the tree's root alone"
+}
+set pin_box [[lindex [$clk_term getBPins] 0] getBBox]
+set root_x [expr {max([$pin_box xMax], [$core xMin]) + 2 * [[$root_inst getMaster] getWidth]}]
+set root_y [expr {[$pin_box yCenter] - [[$root_inst getMaster] getHeight] / 2}]
+$root_inst setLocation $root_x $root_y
+$root_inst setPlacementStatus PLACED
+puts "cts: root [$root_inst getName] at the clk pin"
+
+# leaf buffers
+# At a slew aim of 50 ps the tree builder drives 30 to 45 registers from each BUFx8 leaf;
+# a BUFx12f takes about 4 ps off that stage, where the latest sinks are.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_SL" || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match {[BI][UC][FG]*} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_SL
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # gates onto their leaf buffers
 # Where the tree builder put a lone buffer behind a clock gate, the gate is upsized to
@@ -70,6 +113,25 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   remove_buffers $buffer
   replace_cell $gate ICGx8DC_ASAP7_75t_SL
   puts "cts: [get_full_name $gate] drives the loads of $name"
+}
+
+# no lone buffer ahead of a clock gate
+# A tree buffer that drives one clock gate alone adds a stage to that gate's branch
+# (the flag register's gate was the latest sink by 4 ps); the gate takes its input.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set clock_pin [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == CLK"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects $driver]
+  if {![get_property $buffer is_buffer] ||
+      [llength [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"]] != 1} {
+    continue
+  }
+  set name [get_full_name $buffer]
+  remove_buffers $buffer
+  puts "cts: [get_full_name $gate] takes the input of $name"
 }
 
 # srams one level up the tree

@@ -33,9 +33,10 @@ puts -nonewline $file [join $lines "\n"]
 close $file
 set ::clock_tree_built 1
 source [file join $common constraints.tcl]
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $views ${design}_$view_corner.spef]
-read_spef [file join $views ${design}_$view_corner.spef]
+# the extraction of the final DEF, made the way sign-off extracts (flow/common/extract.tcl)
+read_spef [file join $build final.spef]
+
+source [file join [file dirname [info script]] clock_mean.tcl]
 
 # timing model, and the abstract once
 write_timing_model -corner $view_corner -library_name ${design}_$view_corner \

@@ -68,7 +68,7 @@ lathe_bank-layout: $(BANK_BUILD)/place.odb $(BANK_BUILD)/placed.png $(BANK_BUILD
 # (BANK_VIEW_SOURCE).
 BANK_VIEW_SOURCE ?= place
 BANK_VIEWS ?= $(BANK_BUILD)/views
-bank_views_inputs := $(bank_flow)/abstract.tcl $(bank_common) flow/common/constraints.tcl $(BANK_SDC) \
+bank_views_inputs := $(bank_flow)/abstract.tcl $(bank_flow)/clock_mean.tcl $(bank_common) flow/common/constraints.tcl $(BANK_SDC) \
   $(BANK_BUILD)/$(BANK_VIEW_SOURCE).odb
 bank_view_session = VIEW_CORNER=$(1) VIEW_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
   $(bank_environment) $(call run_stage,$(bank_flow)/abstract.tcl,$(BANK_VIEWS)/$(1).log) > /dev/null \
@@ -86,6 +86,9 @@ $(BANK_VIEWS)/lathe_bank_ss.lib $(BANK_VIEWS)/lathe_bank.lef &: $(BANK_BUILD)/st
 $(BANK_VIEWS)/lathe_bank_ff.lib: $(BANK_BUILD)/stamps/views.sha256 | $(BANK_VIEWS)/lathe_bank_ss.lib
 	@mkdir -p $(BANK_VIEWS)
 	$(call bank_view_session,ff,$@)
+
+$(BANK_VIEWS)/lathe_bank_%_clock.txt: $(BANK_VIEWS)/lathe_bank_%.lib
+	@test -f $@ || { echo "$@ is missing; remove $< and write the views again"; exit 1; }
 
 lathe_bank-views: $(BANK_VIEWS)/lathe_bank.lef $(BANK_VIEWS)/lathe_bank_ss.lib $(BANK_VIEWS)/lathe_bank_ff.lib
 

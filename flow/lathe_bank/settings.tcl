@@ -98,3 +98,9 @@ set cap_margin 10
 set setup_margin 45
 # the stage fails below 5% of the period
 set wns_limit -61
+
+# Hold margin of the routing stage's last repair, at FF alone on sign-off's way of
+# extraction (flow/common/route_hold.tcl): the 12 ps that the specification derives for
+# the 850 MHz rounds, and 1 ps for the wires of the nets that the repair changes, which
+# are routed after it.
+set route_hold_margin 13

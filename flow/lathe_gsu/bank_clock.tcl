@@ -11,7 +11,9 @@ proc clock_arrivals {pin} {
   return $arrivals
 }
 
-# clock tree paths at the bank's clk pin, {corner {min|max {slews values}}}
+# clock tree paths at the bank's clk pin, {corner {min|max {slews values} offset ps}}, where
+# offset is the bank registers' mean arrival less the paths' midway (clock_mean.tcl of the
+# bank; 0 for placed views, whose clock is ideal)
 proc clock_tree_paths {} {
   set paths {}
   foreach corner $::corners {
@@ -36,6 +38,16 @@ proc clock_tree_paths {} {
       }
       dict set paths $corner $side [list [split [string map {" " ""} $slews] ,] [split [string map {" " ""} $values] ,]]
     }
+    # the registers' mean arrival against the paths' midway, both at an ideal clk
+    set name [file join $::bank_views ${::bank_master}_${corner}_clock.txt]
+    set file [open $name]
+    set text [read $file]
+    close $file
+    if {![regexp {mean ([-0-9.]+) earliest} $text -> mean]} {
+      error "$name gives no mean arrival"
+    }
+    set midway [expr {([table_at [dict get $paths $corner min] 0.0] + [table_at [dict get $paths $corner max] 0.0]) / 2.0}]
+    dict set paths $corner offset [expr {$midway > 0.0 ? $mean - $midway : 0.0}]
   }
   return $paths
 }
@@ -85,7 +97,7 @@ proc bank_lateness {bank registers paths} {
   set sum 0.0
   foreach corner $::corners {
     set inside [expr {([table_at [dict get $paths $corner min] $slew($corner)] +
-                       [table_at [dict get $paths $corner max] $slew($corner)]) / 2.0}]
+                       [table_at [dict get $paths $corner max] $slew($corner)]) / 2.0 + [dict get $paths $corner offset]}]
     set top 0.0
     foreach register $registers {
       set top [expr {$top + [dict get [clock_arrivals $register] $corner]}]
@@ -157,6 +169,36 @@ proc delay_bank_clock {bank registers paths aim refresh} {
     eval $refresh
     set_dont_touch [get_cells $added]
     set off [expr {[bank_lateness $bank $registers $paths] - $aim}]
+  }
+  # A bank still off its aim with no trim buffer added now gives the buffer that drives
+  # its clk pin alone (a tree leaf or an earlier trim buffer) the size that brings it
+  # nearest: bank 0 came out of routing 15 ps late with no trim buffer to take away,
+  # and an early bank that one more buffer would overshoot stayed 6 ps early.
+  set driver [[$iterm getNet] getFirstOutput]
+  if {abs($off) > $::bank_clock_tolerance && [llength $added] == 0 && $driver ne "NULL" &&
+      [llength [[$iterm getNet] getITerms]] == 2 &&
+      ([string match clkbuf_* [[$driver getInst] getName]] || [string match bank_clock* [[$driver getInst] getName]])} {
+    set leaf [get_cells [[$driver getInst] getName]]
+    set trim [string match bank_clock* [get_full_name $leaf]]
+    if {$trim} {
+      unset_dont_touch $leaf
+    }
+    set best [list [expr {abs($off)}] [get_property $leaf ref_name]]
+    foreach cell $::bank_clock_cells {
+      replace_cell $leaf $cell
+      eval $refresh
+      set next [expr {abs([bank_lateness $bank $registers $paths] - $aim)}]
+      if {$next < [lindex $best 0]} {
+        set best [list $next $cell]
+      }
+    }
+    replace_cell $leaf [lindex $best 1]
+    if {$trim} {
+      set_dont_touch $leaf
+    }
+    eval $refresh
+    set off [expr {[bank_lateness $bank $registers $paths] - $aim}]
+    puts [format "%s: the leaf %s takes %s" $bank [get_full_name $leaf] [lindex $best 1]]
   }
   return [list $removed [llength $added] $off]
 }

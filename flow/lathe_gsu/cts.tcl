@@ -130,8 +130,16 @@ set_dont_touch [get_cells [tree_buffers $scan_net]]
 estimate_parasitics -placement
 
 # trees of clk and ring_clk
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
+# The tree's buffers and clock gates are SLVT, as in the bank, so that the top's tree
+# and the banks' trees scale alike from FF to SS. With an LVT top over SLVT banks, a
+# bank level with the top's registers at one corner was up to 28 ps off at the other.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_gates [get_lib_cells -quiet ICG*_ASAP7_75t_SL]
+set other_gates [get_lib_cells -quiet {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}]
+set tree_cells [concat [get_lib_cells $clock_buffers] [get_lib_cells $bank_clock_cells] $clock_gates]
+unset_dont_use $tree_cells
+set_dont_use $other_gates
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 
 # port budgets against the built trees
 set ::clock_tree_built 1
@@ -188,7 +196,7 @@ for {set level 0} {$level < 4} {incr level} {
       }
       set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
       lassign [$term getAvgXY] ok x y
-      lappend level_buffers [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+      lappend level_buffers [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name tree_delay -net_name tree_delay]]
     }
   }
@@ -196,7 +204,7 @@ for {set level 0} {$level < 4} {incr level} {
   lappend shift_buffers {*}$level_buffers
 
   # a level that overshoots takes the size that lands nearest
-  set best [list [expr {abs([latest_bank] + $bank_clock_early)}] BUFx12f_ASAP7_75t_L]
+  set best [list [expr {abs([latest_bank] + $bank_clock_early)}] BUFx12f_ASAP7_75t_SL]
   if {[latest_bank] < -$bank_clock_early - $bank_clock_tolerance} {
     foreach cell $bank_clock_cells {
       foreach name $level_buffers {
@@ -225,6 +233,9 @@ foreach bank $banks {
     removed added off
   puts [format "cts: %s gets %d clock buffers, %+.1f ps off its aim" $bank $added $off]
 }
+
+set_dont_use $tree_cells
+unset_dont_use $other_gates
 
 # setup, then hold at the fast corner
 # Hold is repaired with scan_en free, so that the shift paths from QN to SI are

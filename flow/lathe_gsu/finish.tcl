@@ -35,7 +35,7 @@ close $file
 set ::clock_tree_built 1
 source [file join $common constraints.tcl]
 
-# The routing stage extracted the layout it wrote, so its parasitics are read back.
+# the extraction of the final DEF, made the way sign-off extracts (flow/common/extract.tcl)
 read_spef [file join $build final.spef]
 
 # timing model with both clocks, and the abstract once

@@ -10,7 +10,8 @@ OPENROAD ?= openroad
 
 gsu_flow := flow/lathe_gsu
 gsu_common := $(gsu_flow)/settings.tcl flow/common/libraries.tcl
-gsu_views := $(gsu_bank_views)/lathe_bank.lef $(gsu_bank_views)/lathe_bank_ss.lib $(gsu_bank_views)/lathe_bank_ff.lib
+gsu_views := $(gsu_bank_views)/lathe_bank.lef $(gsu_bank_views)/lathe_bank_ss.lib $(gsu_bank_views)/lathe_bank_ff.lib \
+  $(gsu_bank_views)/lathe_bank_ss_clock.txt $(gsu_bank_views)/lathe_bank_ff_clock.txt
 gsu_floorplan_inputs := $(gsu_flow)/floorplan.tcl $(gsu_flow)/pins.tcl flow/common/scan_swap.tcl \
   $(gsu_common) $(gsu_views) $(GSU_NETLIST)
 gsu_pdn_inputs := $(gsu_flow)/pdn.tcl $(gsu_common) $(GSU_BUILD)/floorplan.odb

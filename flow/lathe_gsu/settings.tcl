@@ -28,7 +28,10 @@ set threads 8
 set_thread_count $threads
 
 # libraries
-set vt_list {R L}
+# SLVT is read for the clock tree, as in the bank, and libraries.tcl bars it elsewhere.
+# It stays in vt_list because the fill beside SLVT cells must be SLVT too.
+set vt_list {R L SL}
+set clock_only_vt_list {SL}
 set corners {ss ff}
 set setup_corner ss
 set corner_tag(ss) SS
@@ -98,11 +101,13 @@ set wns_limit -61
 
 # clock tree
 # The bank registers' clock is the pin's arrival plus the midway of the clock tree
-# paths in the bank's model, at the pin's slew. Estimates put the top's registers
-# about 12 ps later against the banks than the routed tree does (clk at SS), so the
-# clock tree stage leaves each bank that much early, and the routing stage trims it.
-set bank_clock_cells [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_L $size}]
-set bank_clock_early 12.0
+# paths in the bank's model, at the pin's slew, and the registers' mean against that
+# midway (clock_mean.tcl of the bank). The farthest banks came out of routing 23 to 27 ps
+# later against the top's registers than the tree stage's estimates put them (bank 0,
+# then bank 6, with SLVT trees at both levels), so the clock tree stage leaves each
+# bank 24 ps early, and the routing stages trim the others with buffers at their pins.
+set bank_clock_cells [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}]
+set bank_clock_early 24.0
 set bank_clock_tolerance 2.0
 set banks {}
 foreach index {0 1 2 3 4 5 6 7} {
@@ -117,3 +122,9 @@ foreach index {0 1 2 3 4 5 6 7} {
 set hold_margin_tree 5
 set hold_margin_global_route 6
 set hold_margin_extracted 6
+
+# Hold margin of the routing stage's last repair, at FF alone on sign-off's way of
+# extraction (flow/common/route_hold.tcl): the 12 ps that the specification derives for
+# the 850 MHz rounds, and 1 ps for the wires of the nets that the repair changes, which
+# are routed after it.
+set route_hold_margin 13
