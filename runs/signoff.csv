@@ -4,15 +4,15 @@ lathe_bank,bench_lookup_latency_max_cycles,9
 lathe_bank,bench_lookup_latency_min_cycles,9
 lathe_bank,bench_lookups_per_100_cycles,800
 lathe_bank,bench_sweep_entries_per_100_cycles,50
-lathe_bank,cell_area_um2,3196.91
+lathe_bank,cell_area_um2,3215.44
 lathe_bank,core_area_um2,21692.2
 lathe_bank,die_area_um2,22350.6
 lathe_bank,excepted_endpoints,0
 lathe_bank,exceptions,2
-lathe_bank,hold_slack_ns,0.013246
+lathe_bank,hold_slack_ns,0.014793
 lathe_bank,period_ns,1.2195
-lathe_bank,power_mw,41.9348
-lathe_bank,setup_slack_ns,0.09048
+lathe_bank,power_mw,42.2272
+lathe_bank,setup_slack_ns,0.09978
 lathe_bank,synth_cells,20066
 lathe_bank,timed_endpoints,15948
 lathe_bank,wire_length_um,205555
@@ -21,15 +21,15 @@ lathe_bank-850,bench_lookup_latency_max_cycles,9
 lathe_bank-850,bench_lookup_latency_min_cycles,9
 lathe_bank-850,bench_lookups_per_100_cycles,800
 lathe_bank-850,bench_sweep_entries_per_100_cycles,50
-lathe_bank-850,cell_area_um2,3199.39
+lathe_bank-850,cell_area_um2,3216.41
 lathe_bank-850,core_area_um2,21692.2
 lathe_bank-850,die_area_um2,22350.6
 lathe_bank-850,excepted_endpoints,0
 lathe_bank-850,exceptions,2
-lathe_bank-850,hold_slack_ns,0.012119
+lathe_bank-850,hold_slack_ns,0.014571
 lathe_bank-850,period_ns,1.1764
-lathe_bank-850,power_mw,42.7283
-lathe_bank-850,setup_slack_ns,0.091284
+lathe_bank-850,power_mw,43.0341
+lathe_bank-850,setup_slack_ns,0.09784
 lathe_bank-850,synth_cells,20066
 lathe_bank-850,timed_endpoints,15948
 lathe_bank-850,wire_length_um,205563
@@ -38,17 +38,17 @@ lathe_gsu,bench_lookup_latency_max_cycles,9
 lathe_gsu,bench_lookup_latency_min_cycles,9
 lathe_gsu,bench_lookups_per_100_cycles,800
 lathe_gsu,bench_sweep_entries_per_100_cycles,50
-lathe_gsu,cell_area_um2,3175.8
+lathe_gsu,cell_area_um2,3154.63
 lathe_gsu,core_area_um2,236598
 lathe_gsu,die_area_um2,238714
 lathe_gsu,excepted_endpoints,1876
 lathe_gsu,exceptions,22
-lathe_gsu,hold_slack_ns,0.003739
+lathe_gsu,hold_slack_ns,0.013032
 lathe_gsu,lookup_latency_spread_cycles,0
 lathe_gsu,max_delays_ns,11.2195
 lathe_gsu,period_ns,1.2195
-lathe_gsu,power_mw,341.862
-lathe_gsu,setup_slack_ns,0.126307
+lathe_gsu,power_mw,344.404
+lathe_gsu,setup_slack_ns,0.220382
 lathe_gsu,synth_cells,12831
 lathe_gsu,timed_endpoints,20478
 lathe_gsu,wire_length_um,412272

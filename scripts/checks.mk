@@ -105,3 +105,25 @@ clock-spread:
 	done
 
 .PHONY: clock-spread
+
+# reports, not checks: the top's hold and repair buffers by class, and the hold slack at
+# FF of named ends as a layout session reads them (HOLD_ENDS_CORNERS, HOLD_ENDS_SPEF,
+# empty for the router's own extraction; HOLD_ENDS_NAMES, a Tcl list, or release 1.0's
+# thinnest ends)
+buffer-classes:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	$(PYTHON) scripts/buffer_classes.py $(FINAL_NETLIST_lathe_gsu) $(BANK_ABSTRACT) | tee $(LAYOUT_CHECKS_OUT)/buffer_classes.txt
+
+HOLD_ENDS_CORNERS ?= ff
+HOLD_ENDS_SPEF ?= $(PARASITICS_lathe_gsu)/FF.spef
+HOLD_ENDS_NAMES ?=
+hold-ends:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	HOLD_ENDS_ODB=$(abspath $(BUILD)/lathe_gsu/route.odb) HOLD_ENDS_CORNERS="$(HOLD_ENDS_CORNERS)" \
+	  HOLD_ENDS_SPEF=$(if $(HOLD_ENDS_SPEF),$(abspath $(HOLD_ENDS_SPEF))) HOLD_ENDS_NAMES='$(HOLD_ENDS_NAMES)' \
+	  HOLD_ENDS_REPORT=$(abspath $(LAYOUT_CHECKS_OUT))/hold_ends.txt BANK_VIEWS=$(abspath $(gsu_bank_views)) \
+	  $(call run_stage,scripts/hold_ends.tcl,$(LAYOUT_CHECKS_OUT)/hold_ends.log) > /dev/null \
+	  || { tail -n 20 $(LAYOUT_CHECKS_OUT)/hold_ends.log; exit 1; }
+	@cat $(LAYOUT_CHECKS_OUT)/hold_ends.txt
+
+.PHONY: buffer-classes hold-ends
