@@ -767,18 +767,39 @@ Clocks and resets
 
 The clocks are asynchronous. Every register has a synchronous reset or none.
 The bank's clock insertion delay, the latest arrival at any flop or SRAM clock
-pin from its ``clk`` pin with the late derate, is at most 200 ps at SS. The
-bank's tree is built from SLVT buffers and clock gates for that reason, with
-each SRAM one level higher than its registers, so that the SRAMs clock level
-with the registers that write them. The top's tree reaches each bank's pin
-earlier than the top's registers that talk to the bank by the bank's own
-latency, taken as the midway of the clock tree paths of the bank's timing
-model at the pin's slew. After the tree and again on extracted wires the flow
-measures each bank against those registers and trims it with buffers at its
-pin. Delay added in buffers grows about 1.6 times from FF to SS, so the flow
-balances the average of the two corners. The bank's views are
-written with ``scan_en`` free, so that they keep the scan ports' checks for
-the top's shift mode.
+pin from its ``clk`` pin with the late derate, is at most 200 ps at SS, the
+figure that the top balances against; the implementation aims at 190 ps, 5%
+under it. The bank's tree is built from SLVT buffers and clock gates for that
+reason. Its root buffer stands at the ``clk`` pin, so that the pin's driver
+sees a short wire; its leaves are BUFx12f; no lone buffer stands ahead of a
+clock gate; and each SRAM is one level higher than its registers, so that the
+SRAMs clock level with the registers that write them.
+
+The top's tree is built from the same SLVT buffers, so that the top's and the
+banks' trees scale alike from FF to SS. Each bank's pin is reached earlier
+than the top's registers that talk to the bank by the bank's own latency:
+the midway of the clock tree paths of the bank's timing model at the pin's
+slew, plus the bank's mean register arrival less that midway, which the
+bank's views give for each corner (about 9 ps at SS, since gated branches and
+the SRAM leaves sit early). After the tree, after detailed routing, and again
+on sign-off's way of extraction, the flow measures each bank against those
+registers and trims it with buffers at its pin or sizes the buffer that
+drives the pin. It balances the average of the two corners.
+
+The top's latency follows from the floorplan. ``clk`` enters on the north
+edge at (221.6, 538.1) um, and the banks' ``clk`` pins sit on their west
+edges; the farthest, bank 0's at (30.2, 70.2) um, lies 659 um away (191 um
+across and 468 um down), the nearest, bank 7's, 88 um. On the routed top the
+tree reaches the bank pins through 7 or 8 SLVT buffers, 30 to 55 ps each at
+SS with the wire they drive, about 290 to 310 ps at SS and 205 ps at FF.
+Adding the bank's mean register arrival (155 ps at SS, 110 ps at FF with an
+ideal clock) gives about 450 ps at SS and 315 ps at FF for the bank
+registers, and the top's registers are balanced to them. A shorter latency
+needs the clock pin nearer the banks, and the pins are fixed.
+
+The bank's views are written with ``scan_en`` free, so that they keep the scan
+ports' checks for the top's shift mode.
+
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each passes a three-flop synchronizer in its own domain and is then
 distributed from a register. The banks take the core reset from one more
@@ -915,19 +936,24 @@ the shares of 1.0% and 2.0%.
 
 The hold margin is 12 ps at FF at both levels, by sign-off's parasitics.
 Hold does not follow the period, and a hold miss on silicon cannot be cured
-by a slower clock, so the second stepping takes hold margin where it is
-cheap. The 820 MHz top ends with +3.7 ps at FF by sign-off (run release-1),
-the thinnest figure of the engine, because its flow repairs hold to 6 ps on
-the router's extraction with both corners loaded, and sign-off reads the
-top's hold ends up to 6 ps lower. Sign-off's extraction gave the four clock
-nets compared 10 to 20% more capacitance than the router's, and it picks the
-reference register of each port budget at each corner alone, while a
-session with both corners loaded picks one for both. The bank has +13.2 ps
-by sign-off. A margin of 12 ps gives the top about the bank's margin. On
-sign-off's parasitics at FF alone, 145 ends of the 820 MHz top are under it
-and none of the bank's, so the bank's round is unchanged by it. A first
-trial on the router's extraction with both corners loaded (run eco850-3)
-reached +12.1 ps there, which sign-off read as +6.3 ps.
+by a slower clock, so both revisions keep it. In release 1.0 the 820 MHz top
+ended with +3.7 ps at FF by sign-off (run release-2), because its flow
+repaired hold to 6 ps on the router's extraction with both corners loaded,
+and sign-off read the top's hold ends up to 7 ps lower: sign-off's extraction
+gave the top's clock trunks 10 to 20% more capacitance than the router's,
+and it picks the reference register of each port budget at each corner
+alone, while a session with both corners loaded picks one for both. A first
+850 MHz trial on the router's extraction (run eco850-3) reached +12.1 ps
+there, which sign-off read as +6.3 ps.
+
+Since release 1.1 the 820 MHz flow itself ends with a hold stage at both
+levels (``route.tcl``). The routed DEF is extracted in OpenROAD the way
+sign-off extracts it, which gave sign-off's SPEF line for line, and a session
+with FF alone repairs every end under 13 ps, in the functional mode with
+``scan_en`` free and in the shift mode: the 12 ps margin and 1 ps for the wires
+of the changed nets, which are routed after the repair. The 850 MHz rounds
+keep their hold stage on the parasitics of the 820 MHz sign-off run, and
+find little or nothing to do there.
 
 The bank's round runs first, and its views at 850 MHz, one corner a session,
 are the top's. The setup uncertainty of ``clk`` stays at 36.6 ps, the 820 MHz

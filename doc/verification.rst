@@ -270,13 +270,24 @@ the rounds of runs eco850-3 and release-2, and the proofs against the frozen
 netlists failed (NOT-EQUIVALENT, exit 1) on copies with one AND2 turned into
 an OR2 (``make LEVEL-eco-equivalence-fault``). Sign-off's ``frozen`` and
 ``equiv`` checks of the 850 MHz configurations then compare the round's
-layout with the 820 MHz layout and the synthesized netlist; both levels'
-rounds now change cells, so ``frozen`` judges both. A round that touches
-nothing leaves a layout equal to its start, on which sign-off's ``frozen``
-check stops, so ``make LEVEL-eco-unchanged`` compares the two DEFs and
-netlists byte for byte in that case. The round's hold stage reads the 820 MHz
+layout with the 820 MHz layout and the synthesized netlist. A round that
+touches nothing leaves a layout equal to its start, on which sign-off's
+``frozen`` check stops, so ``make LEVEL-eco-unchanged`` compares the two DEFs
+and netlists byte for byte in that case. Since the 820 MHz flow repairs hold
+at FF itself (run hold-clock-1), the top's round touches nothing: its
+``frozen`` check is a pending row with a 'tool:' reason, and
+``make lathe_gsu-eco-unchanged`` stands in for it. The round's hold stage reads the 820 MHz
 sign-off run's parasitics only if that run judged the same DEF
 (``eco/parasitics_match.py``, seen to fail on a DEF with one byte changed),
 and stops if a loaded driver is left unannotated (seen to fail on the bank's
 parasitics given for the top). The scan shift and four-state reset checks run on the
 placed netlists only, which the rounds do not change.
+
+The routing stage's extraction (``flow/common/extract.tcl``) was compared with
+sign-off's on release 1.0's routed top: the two SPEF files differ only in the
+date and the divider line, which the script then set as sign-off's. The
+script stops when a cut layer has no resistance or the SPEF has no divider
+line. The hold stage stops when a loaded driver is left unannotated, as the
+rounds' hold stage does. ``scripts/buffer_classes.py``, a report, stops on a
+netlist statement that it cannot read (seen on a one-line netlist with a
+malformed statement).

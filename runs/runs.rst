@@ -193,3 +193,17 @@ also holds 8,427 um2 of SRAM.
      - bank 3,197, top 3,176 (820 MHz) and 3,186 (850 MHz), sign-off cell
        area
      - `Release 1.0 run, second attempt <release-2.rst>`_
+   * - hold-clock-1
+     - both, both revisions
+     - hold stage at FF alone on sign-off's way of extraction, SLVT trees at
+       both levels and a balance stage, bank root at its clk pin; bank
+       clock balance missed at SS (three attempts), 850 MHz top round
+       touched nothing (frozen check cannot judge it)
+     - 0 (sign-off: bank +99.8, top +220.4; 850 MHz bank +97.8)
+     - 0
+     - at FF by sign-off: bank +14.8, top +13.0 (was +3.7); 850 MHz bank
+       +14.6
+     - 0
+     - 0
+     - bank 3,215, top 3,155 (sign-off cell area)
+     - `Hold, clock and insertion-delay margins <hold-clock-1.rst>`_

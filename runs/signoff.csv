@@ -57,17 +57,17 @@ lathe_gsu-850,bench_lookup_latency_max_cycles,9
 lathe_gsu-850,bench_lookup_latency_min_cycles,9
 lathe_gsu-850,bench_lookups_per_100_cycles,800
 lathe_gsu-850,bench_sweep_entries_per_100_cycles,50
-lathe_gsu-850,cell_area_um2,3186.39
+lathe_gsu-850,cell_area_um2,3154.63
 lathe_gsu-850,core_area_um2,236598
 lathe_gsu-850,die_area_um2,238714
 lathe_gsu-850,excepted_endpoints,1876
 lathe_gsu-850,exceptions,22
-lathe_gsu-850,hold_slack_ns,0.012057
+lathe_gsu-850,hold_slack_ns,0.013032
 lathe_gsu-850,lookup_latency_spread_cycles,0
 lathe_gsu-850,max_delays_ns,11.1764
 lathe_gsu-850,period_ns,1.1764
-lathe_gsu-850,power_mw,349.385
-lathe_gsu-850,setup_slack_ns,0.100439
+lathe_gsu-850,power_mw,351.091
+lathe_gsu-850,setup_slack_ns,0.195336
 lathe_gsu-850,synth_cells,12831
 lathe_gsu-850,timed_endpoints,20478
 lathe_gsu-850,wire_length_um,412282
