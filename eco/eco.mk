@@ -79,8 +79,20 @@ eco_view_session = VIEW_CORNER=$(1) BANK_ROUTED_VIEWS=$(abspath $(ECO_BANK_VIEWS
   $(call run_stage,flow/lathe_bank/finish.tcl,$(ECO_BANK_VIEWS)/$(1).log) > /dev/null \
   || { rm -f $(2); tail -n 20 $(ECO_BANK_VIEWS)/$(1).log; exit 1; }
 
-$(ECO_BANK)/stamps/views.sha256: flow/lathe_bank/finish.tcl flow/lathe_bank/settings.tcl flow/common/libraries.tcl \
-    flow/common/constraints.tcl $(ECO_BUILD)/lathe_bank_func_850.sdc $(ECO_BANK)/route.odb eco-force
+# each round's final DEF extracted in OpenROAD, the way sign-off extracts, as at 820 MHz
+$(ECO_BANK)/final.spef: $(ECO_BANK)/final.def flow/common/extract.tcl
+	EXTRACT_LEFS="$(bank_extract_lefs)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/extract.tcl > $(@:.spef=_extract.log) 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@:.spef=_extract.log); exit 1; }
+$(ECO_GSU)/final.spef: $(ECO_GSU)/final.def $(ECO_BANK_VIEWS)/lathe_bank.lef flow/common/extract.tcl
+	EXTRACT_LEFS="$(filter-out $(gsu_bank_views)/lathe_bank.lef,$(gsu_extract_lefs)) $(ECO_BANK_VIEWS)/lathe_bank.lef" \
+	  EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/extract.tcl > $(@:.spef=_extract.log) 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@:.spef=_extract.log); exit 1; }
+
+$(ECO_BANK)/stamps/views.sha256: flow/lathe_bank/finish.tcl flow/lathe_bank/clock_mean.tcl flow/lathe_bank/settings.tcl \
+    flow/common/libraries.tcl flow/common/constraints.tcl $(ECO_BUILD)/lathe_bank_func_850.sdc $(ECO_BANK)/route.odb \
+    $(ECO_BANK)/final.spef eco-force
 	$(eco_stamp)
 
 $(ECO_BANK_VIEWS)/lathe_bank_ss.lib $(ECO_BANK_VIEWS)/lathe_bank.lef &: $(ECO_BANK)/stamps/views.sha256

@@ -64,11 +64,12 @@ write_db [file join $build route.odb]
 write_def [file join $build final.def]
 write_verilog -remove_cells [concat $fillers $tap_cell] [file join $build final.v]
 
-# timing after the round
+# timing after the round, on the router's extraction; final.spef, which the views
+# read, is extracted from final.def the way sign-off extracts (flow/common/extract.tcl)
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $build final.spef]
+write_spef [file join $build round_router.spef]
 foreach corner $corners {
-  read_spef -corner $corner [file join $build final.spef]
+  read_spef -corner $corner [file join $build round_router.spef]
 }
 set slacks_after [eco_slacks $corners]
 set setup_after [dict get $slacks_after setup $setup_corner]

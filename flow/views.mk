@@ -15,8 +15,6 @@ define views_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(ECO_BANK)/final.spef $(ECO_GSU)/final.spef: %/final.spef: %/route.odb
-	@test -f $@ || { echo "$@ is missing; remove $< and route again"; exit 1; }
 
 # abstract and timing models of the top, each corner in a session of its own
 # $(call gsu_finish_rules,FOLDER,ENVIRONMENT,BANK VIEWS,SDC,LAYOUT,STAMP NOTE)
