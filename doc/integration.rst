@@ -7,8 +7,13 @@ placed inside it as ``u_bank0`` to ``u_bank7``. The chip places four engines.
 Two revisions are built: the 820 MHz layout and the 850 MHz layout made from
 it by timing ECO. Both have the same outline, pins and abstracts.
 
-Every figure below is taken from the layouts of run release-2 and from the
-views that ``make views`` wrote from them in that run.
+Every figure below is taken from the layouts of main at commit 08e744a, run
+release-3, and from the views that ``make views`` wrote from them in that
+run, unless another run is named. Release 1.0 (commit cdf513a) stays the
+release; its figures are in ``runs/release-2.rst``. Since release 1.0 the
+engine's clock trees are SLVT at both levels, the 820 MHz layout ends with
+a hold repair at FF on sign-off's way of extraction, and the 850 MHz top is
+the 820 MHz top unchanged (run hold-clock-1).
 
 Ports
 -----
@@ -138,7 +143,8 @@ Clocks
 The engine's Liberty gives the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The table lists the rising
 edge at an input transition of 20 ps, from the models that ``make views`` wrote
-for the 820 MHz revision. The 850 MHz models differ by at most 0.3 ps.
+for the 820 MHz revision (run hold-clock-1, layouts of run release-3). The 850
+MHz models differ by at most 0.1 ps.
 
 .. list-table:: Insertion delay at the engine's clock pins (ps)
    :header-rows: 1
@@ -149,23 +155,26 @@ for the 820 MHz revision. The 850 MHz models differ by at most 0.3 ps.
      - ``ring_clk`` min
      - ``ring_clk`` max
    * - SS
-     - 386.7
-     - 471.9
-     - 112.8
-     - 132.0
+     - 384.8
+     - 469.6
+     - 97.7
+     - 110.2
    * - TT
-     - 307.3
-     - 374.8
-     - 84.4
-     - 102.2
+     - 317.6
+     - 379.3
+     - 76.5
+     - 87.9
    * - FF
-     - 259.7
-     - 325.3
-     - 66.4
-     - 84.9
+     - 280.9
+     - 337.5
+     - 64.7
+     - 76.1
 
-The port budgets count from the mean clock arrival at the engine's registers,
-which sign-off measured in run release-2.
+The port budgets count from the clock arrival at the engine's register
+nearest the mean, which sign-off picks at each corner (``-reference_pin`` of
+its constraints in run release-3). The table gives that register's arrival,
+midway between early and late, timed on sign-off's netlist and parasitics
+with the engine's constraints.
 
 .. list-table:: Mean clock arrival at the engine's registers (ps)
    :header-rows: 1
@@ -174,14 +183,46 @@ which sign-off measured in run release-2.
      - ``clk``
      - ``ring_clk``
    * - SS
-     - 478.7
-     - 140.5
+     - 456.8 (release 1.0: 478.7)
+     - 122.0 (140.5)
    * - TT
-     - 369.2
-     - 102.7
+     - 362.7 (369.2)
+     - 91.7 (102.7)
    * - FF
-     - 307.0
-     - 82.0
+     - 313.5 (307.0)
+     - 76.3 (82.0)
+
+Inside the engine, both levels' trees are SLVT. Each bank's insertion
+delay, from its ``clk`` pin with sign-off's BUFx4 port driver, is:
+
+.. list-table:: Bank insertion delay, run release-3 (ps)
+   :header-rows: 1
+
+   * - corner
+     - latest arrival
+     - mean arrival
+     - latest, release 1.0
+   * - SS
+     - 190.0
+     - 164.6
+     - 198.8
+   * - TT
+     - 151.6
+     - 130.9
+     - 154.0
+   * - FF
+     - 133.1
+     - 113.9
+     - 132.8
+
+The top reaches each bank's pin earlier than its own registers that talk to
+the bank by about the bank's mean arrival. ``make clock-spread`` gives each
+bank's registers against those registers. At SS they run from -16.9 to
+-1.3 ps (mean -7.6 ps), and at FF from +1.5 to +8.8 ps (mean +5.7 ps).
+Release 1.0 had -28.2 to -2.2 ps and -9.0 to +27.2 ps. The same holds at
+850 MHz, whose clock trees are frozen. ``clk`` enters 659 um from the
+farthest bank pin, and the top's registers at the banks average 454.1 ps at
+SS and 311.3 ps at FF (specification, Clocks and resets).
 
 The chip's tree must reach each engine's ``clk`` pin earlier than the chip's
 own registers at that engine's ports by the mean arrival above, so that the
@@ -189,16 +230,18 @@ four engines' ``clk`` pins are balanced to each other and to the chip's logic.
 Any error in this balance is taken from the chip's share of the port budgets.
 
 On ``ring_clk`` the engines exchange frames directly, so the skew between two
-neighbours on the ring sets a hold limit. The 820 MHz FF model gives at least 114.5 ps
-from ``ring_clk`` to any ``ring_out_*`` pin and at most 58.2 ps of hold at any
-``ring_in_*`` pin. With the 8 ps hold uncertainty of the constraints, the
-``ring_clk`` pin of the receiving engine must be reached no more than 48 ps
-after that of the sending engine. The wire between them only adds margin.
-Setup is far from binding at 10 ns. In the 850 MHz FF model, whose top has
-the round's hold buffers, the largest hold requirement in the
-``ring_in_*`` tables is 70.2 ps against 81.8 ps at 820 MHz (over every
-table entry), and the least ``ring_clk`` to ``ring_out_*`` entry is the
-same, so the 48 ps limit holds for both revisions.
+neighbours on the ring sets a hold limit. Over every table entry, the
+FF model of either revision (``make views``, run hold-clock-1 on the layouts
+of run release-3) gives at least 107.4 ps from ``ring_clk`` to any
+``ring_out_*`` pin and at most 60.1 ps of hold at any ``ring_in_*`` pin. With
+the 8 ps hold uncertainty of the constraints, the ``ring_clk`` pin of the
+receiving engine must be reached no more than 39 ps after that of the sending
+engine. The wire between them only adds margin. Setup is far from binding
+at 10 ns. Release 1.0's notes allowed 48 ps, from 114.5 ps and a hold of
+58.2 ps that is not the largest table entry (that was 81.8 ps in its 820 MHz
+model). Taken over every entry, as here, the limit errs on the safe side. The
+engine's ring tree is now SLVT and reaches its registers about 15 ps sooner
+at FF, which shortens the clock-to-output.
 
 Resets
 ------
@@ -266,7 +309,7 @@ the ``clk`` domain and pass through both chains of bank ``i``, and chain 8 is
 the ring domain. The scan flops have only an inverting output, so a chain
 inverts or not by the inverters along it. The table was traced with
 ``scripts/scan_chains.py`` in the final netlists of both revisions, which agree.
-The placed netlists of run release-2's scan check give the same flop
+The placed netlists of run release-3's scan check give the same flop
 counts and polarities.
 
 .. list-table:: Engine scan chains
@@ -315,13 +358,13 @@ of its own sign-off run.
      - current in VDD and in VSS
      - source
    * - 820 MHz
-     - 342.7 mW
-     - 544.0 mA
-     - ``build/signoff/lathe_gsu/report.json``, run release-2
+     - 344.4 mW
+     - 546.7 mA
+     - ``build/signoff/lathe_gsu/report.json``, run release-3
    * - 850 MHz
-     - 349.4 mW
-     - 554.6 mA
-     - ``build/signoff/lathe_gsu-850/report.json``, run release-2
+     - 351.1 mW
+     - 557.3 mA
+     - ``build/signoff/lathe_gsu-850/report.json``, run release-3
 
 The specification's static drop limit is 3% per rail over the engine, shared
 as 1.0% in the bank and 2.0% in the top. The engine's own drop is the sum of
@@ -329,7 +372,7 @@ the two, measured from its M7 pins. The chip's grid must therefore deliver the
 nominal 0.63 V at the engine's M7 pins, and its own drop up to those pins is
 outside the engine's 3%.
 
-.. list-table:: Static drop at SS, run release-2 (% of 0.63 V)
+.. list-table:: Static drop at SS, run release-3 (% of 0.63 V)
    :header-rows: 1
 
    * - revision, rail
@@ -337,21 +380,24 @@ outside the engine's 3%.
      - top
      - engine
    * - 820 MHz, VDD
-     - 0.188
-     - 1.479
-     - 1.667
+     - 0.390
+     - 1.485
+     - 1.874
    * - 820 MHz, VSS
-     - 0.158
-     - 1.417
-     - 1.575
+     - 0.214
+     - 1.422
+     - 1.636
    * - 850 MHz, VDD
-     - 0.194
-     - 1.508
-     - 1.701
+     - 0.403
+     - 1.513
+     - 1.916
    * - 850 MHz, VSS
-     - 0.161
-     - 1.444
-     - 1.606
+     - 0.222
+     - 1.450
+     - 1.671
+
+The bank's worst VDD point lies beside two of its clock tree's leaf buffers
+(0.188% in release 1.0).
 
 Views
 -----
@@ -401,14 +447,14 @@ mean arrival (``-reference_pin``). The 850 MHz func constraints add
 Revisions
 ---------
 
-The 850 MHz revision was made by one ECO round at each level on the routed
-820 MHz databases (runs eco850-3 and release-2). The bank's round touched 237
-instances (63 resized, 161 swapped between RVT and LVT, 13 buffers added, 15
-moved) for a setup margin of 90 ps. The top met that margin already; its
-round added 142 hold buffers and resized 8 cells (150 instances) for a hold
-margin of 12 ps at FF, which the 820 MHz top lacks (+3.7 ps there). Floorplan,
-pins, SRAM placement and clock tree are unchanged, and the LEF files of both
-levels are identical between the revisions.
+The 850 MHz revision is made by one ECO round at each level on the routed
+820 MHz databases (runs hold-clock-1 and release-3). The bank's round touched
+147 instances (36 resized, 103 swapped between RVT and LVT, 8 buffers added,
+7 moved) for a setup margin of 90 ps. The 820 MHz top meets the round's
+margins of 90 ps setup and 12 ps hold at FF already, so its round touched
+nothing, and the 850 MHz top is the 820 MHz top byte for byte with the
+850 MHz banks. Floorplan, pins, SRAM placement and clock tree are unchanged,
+and the LEF files of both levels are identical between the revisions.
 
 .. list-table::
    :header-rows: 1
@@ -423,17 +469,19 @@ levels are identical between the revisions.
      - 36.6 ps
      - 36.6 ps
    * - engine power at SS
-     - 342.7 mW
-     - 349.4 mW
+     - 344.4 mW
+     - 351.1 mW
    * - bank power at SS
-     - 42.07 mW
-     - 42.87 mW
-   * - worst hold at FF by sign-off, run release-2
-     - bank +13.2 ps, top +3.7 ps
-     - bank +12.1 ps, top +12.1 ps
-   * - sign-off under the release bars, run release-2
+     - 42.23 mW
+     - 43.03 mW
+   * - worst hold at FF by sign-off, run release-3
+     - bank +14.8 ps, top +13.0 ps
+     - bank +14.6 ps, top +13.0 ps
+   * - sign-off under the release bars, run release-3
      - SIGNOFF PASS at both levels
-     - SIGNOFF PASS at both levels, ``frozen`` included
+     - bank SIGNOFF PASS; top 30 checks passed, ``frozen`` failed as an
+       open 'tool:' row (the command stops on a layout that equals its
+       start)
 
 The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels
 and from the parasitics of their 820 MHz sign-off runs, which the rounds'

@@ -181,9 +181,10 @@ FF. The aim of 10 ps at both corners is therefore missed at SS by banks 6
 
 Latency. ``clk`` enters on the north edge at (221.6, 538.1) um. The
 farthest bank pin (bank 0's, at (30.2, 70.2) um) is 659 um away and the
-nearest (bank 7's) 88 um. The tree reaches the bank pins through 7 or 8
-buffers, about 290 to 310 ps at SS. Adding the bank's mean register arrival
-(155 ps at SS with an ideal clock) gives the top's latency: the top's
+nearest (bank 7's) 88 um. The tree reaches the bank pins through 7 to 9
+buffers, 293 to 310 ps at SS and 213 to 222 ps at FF. Adding the bank's mean
+register arrival (155 ps at SS, 110 ps at FF with an ideal clock) gives the
+top's latency: the top's
 registers at the banks average 454.1 ps at SS and 311.3 ps at FF, against
 479.8 and 306.1 ps in release 1.0. The specification derives this in its
 section on clocks and resets.
@@ -364,3 +365,27 @@ in run release-1. The row ``lathe_gsu-850:frozen`` is back in
 ``make lathe_gsu-eco-unchanged`` stands in for the check. Under the release
 bars an open row fails the level, so the 850 MHz top cannot pass them while
 its round has nothing to repair.
+
+850 MHz views after run release-3
+---------------------------------
+
+Run release-3 showed that the 850 MHz bank views still read the router's own
+extraction of the round. As a result, the 850 MHz engine models gave the
+``clk`` insertion about 13 ps below the 820 MHz models' (469.6 against
+456.2 ps at SS, max). Each round's ``final.spef`` is now extracted from its
+DEF by ``flow/common/extract.tcl``, and the round keeps the router's
+extraction for its own report as ``round_router.spef``.
+
+In the working build, ``make lathe_bank-eco lathe_gsu-eco`` then left both
+rounds' DEFs unchanged: the bank at 147 instances, the top at none, with
+hold +13.0 ps at FF on the new bank views. ``make views`` gave models of the
+two revisions within 0.1 ps of each other.
+
+``signoff run signoff/lathe_gsu_850.toml`` on the new bank views ended
+SIGNOFF OPEN: 30 checks passed, record included, and ``frozen`` is open on
+its 'tool:' row. Setup is +194.5 ps, hold +13.0 ps at FF, power 351.09 mW.
+
+The FF models also give a tighter ring hold limit between neighbouring
+engines than release 1.0's notes: 39 ps, from at least 107.4 ps
+clock-to-output and at most 60.1 ps of hold over every table entry. The
+SLVT ring tree is faster. The integration notes give the derivation.
