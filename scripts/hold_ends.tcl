@@ -1,12 +1,4 @@
-# Hold slack at FF of named ends of the top, as a layout session sees them
-# HOLD_ENDS_ODB      the top's database
-# HOLD_ENDS_CORNERS  corners loaded: "ff" alone, or "ss ff" as the detailed-routing stage
-# HOLD_ENDS_SPEF     parasitics to read for every loaded corner; empty: the router's
-#                    own extraction of the database
-# HOLD_ENDS_REPORT   output, one line an end: name, worst hold slack at FF in ps
-# BANK_VIEWS         the bank's views that the layout was built with
-# HOLD_ENDS_NAMES    the registers, as a Tcl list; by default those whose hold at FF
-#                    was thinnest in release 1.0's top
+# hold slack at FF of named ends of the top, as a layout session reads them
 source [file join [file dirname [info script]] .. flow lathe_gsu settings.tcl]
 set corners $::env(HOLD_ENDS_CORNERS)
 foreach corner $corners {
@@ -36,6 +28,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
+# release 1.0's thinnest ends at FF
 set ends {
   {u_sequencer/request_seen_low$_DFFE_PP_}
   {u_status_return/g_bank[1].stage_data[17]$_DFF_P_}

@@ -1,9 +1,6 @@
-# Extraction of a routed layout in OpenROAD, for the flow's hold stage and reports
-# The router's own extraction differs from sign-off's net by net (the top's clock
-# trunks carried 10 to 20% less capacitance, and its hold ends read up to 6 ps high).
-# This session reads the layout as DEF with its LEFs, as sign-off does, gives the cut
-# layers the platform's via resistances, and extracts with the platform's rules.
-# Environment: EXTRACT_LEFS (technology LEF first), EXTRACT_DEF, EXTRACT_SPEF.
+# extraction of a routed DEF, as sign-off extracts it
+# The router's own extraction differs from sign-off's net by net, so the hold and
+# balance stages read this one.
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -11,6 +8,7 @@ proc setting {name} {
   return $::env($name)
 }
 set platform [file join [setting FLOW_HOME] platforms asap7]
+# technology LEF first
 foreach lef [setting EXTRACT_LEFS] {
   read_lef $lef
 }
@@ -18,6 +16,7 @@ read_def [setting EXTRACT_DEF]
 # set_layer_rc needs the units of a library
 read_liberty [file join $platform lib NLDM asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz]
 source [file join $platform setRC.tcl]
+# A cut layer that setRC.tcl missed would extract its vias with no resistance.
 foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} {
   if {[[[ord::get_db_tech] findLayer $layer] getResistance] <= 0} {
     error "cut layer $layer has no resistance"

@@ -1,20 +1,8 @@
-# Last routing step of a level: hold at the fast corner alone, on sign-off's extraction
-# The routed layout (SOURCE.odb: droute.odb, or balance.odb at the top) is timed at FF
-# alone on SOURCE.spef, which
-# flow/common/extract.tcl wrote from its DEF the way sign-off extracts, and every hold end
-# under the margin is repaired, in the functional mode with scan_en free and then in
-# the shift mode. Only new and resized cells move, and only their nets are routed
-# again.
-#
-# Why: the detailed-routing stage repairs with both corners loaded on the router's own
-# extraction. There, the port budgets' reference register is picked once for both
-# corners, where sign-off picks it at each corner alone, and the router's extraction
-# gives the top's clock trunks 10 to 20% less capacitance than sign-off's. The top's
-# hold ends read up to 6 ps above sign-off (run eco850-3).
-#
-# The level's script sets: route_layers, hold_margin, shift_sdc, hold_source, and
-# sources its settings first. Outputs: route.odb, final.def, final.v, reports/route_hold.txt.
+# hold at FF alone, on the extraction of the routed DEF
+# With both corners loaded, the port budgets' reference register is picked once for
+# both, where sign-off picks it at each corner alone; so this stage loads FF alone.
 set stage route
+# set by the level's script
 foreach name {route_layers hold_margin shift_sdc hold_source} {
   if {![info exists $name]} {
     error "the level's script sets no $name"

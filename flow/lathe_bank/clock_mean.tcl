@@ -1,10 +1,7 @@
-# the bank's mean register clock arrival beside the model's clock tree paths
-# write_timing_model gives the earliest and latest clock tree path at clk, and the top
-# balances a bank by their midway. The registers' mean lies elsewhere: gated branches
-# and the SRAMs' leaves sit early, so on the routed bank the mean was about 8 ps later
-# than the midway at FF and SS. This writes, for the view's corner, the mean, earliest
-# and latest arrival over every register and SRAM clock pin, with the view's constraints
-# (no driving cell at clk), to views/lathe_bank_CORNER_clock.txt.
+# mean register clock arrival, for the view's corner
+# The model gives only the earliest and latest clock tree paths at clk. Gated branches
+# and the SRAMs' leaves sit early, so the registers' mean is not their midway, and the
+# top balances a bank on the mean.
 set sinks [all_registers -edge_triggered -clock_pins]
 set sum 0.0
 set earliest 1e30

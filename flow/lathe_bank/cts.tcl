@@ -42,10 +42,8 @@ detailed_placement
 # The buffers and the clock gates, which the tree builder sizes, are SLVT. Against LVT
 # that takes about 20 ps off the insertion delay at SS, and SLVT is freed for the tree
 # alone. The tree builder gives each SRAM a leaf buffer of its own beside the register
-# leaves, so the SRAMs stay on the register tree. Slew aims of 35 to 60 ps at SS were
-# laid out with the root at the pin (below): 50 ps gave the latest sink (190.3 ps) and
-# the narrowest spread; 45 ps left one first-level branch 75 ps long (194.7 ps), 35,
-# 48 and 52 ps ended at 205 to 221 ps.
+# leaves, so the SRAMs stay on the register tree. The tree builder's levels jump with
+# the slew aim; with the root at the pin (below), 50 ps gave the earliest latest sink.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gates [get_lib_cells ICG*_ASAP7_75t_SL]
 set other_gates [get_lib_cells {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}]
@@ -55,8 +53,8 @@ set_dont_use $other_gates
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_slew 50
 
 # root buffer at the clk pin
-# The tree builder puts the root at the middle of its first level, 70 um from the pin,
-# and the port's driver then drives that wire alone. At the pin, the root's strong
+# The tree builder puts the root at the middle of its first level, and the port's
+# driver then drives that wire alone. At the pin, the root's strong
 # output drives it.
 set clk_term [$block findBTerm clk]
 set root_inst {}
@@ -76,8 +74,7 @@ $root_inst setPlacementStatus PLACED
 puts "cts: root [$root_inst getName] at the clk pin"
 
 # leaf buffers
-# At a slew aim of 50 ps the tree builder drives 30 to 45 registers from each BUFx8 leaf;
-# a BUFx12f takes about 4 ps off that stage, where the latest sinks are.
+# BUFx12f in place of the tree builder's BUFx8 leaves, in the stage of the latest sinks
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_SL" || ![string match clkbuf_* [$inst getName]]} {
     continue
@@ -116,8 +113,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 
 # no lone buffer ahead of a clock gate
-# A tree buffer that drives one clock gate alone adds a stage to that gate's branch
-# (the flag register's gate was the latest sink by 4 ps); the gate takes its input.
+# A tree buffer that drives one clock gate alone adds a stage to that gate's branch;
+# the gate takes its input.
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set clock_pin [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == CLK"]
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]

@@ -15,8 +15,7 @@ estimate_parasitics -global_routing
 
 # repair on global routes
 # The finish of setup repair is left out. It sizes every cell for area once all ends
-# meet, and took the slack the tree left down to about the margin (83 to 64 ps after
-# extraction). Hold is repaired with scan_en free, so that the shift paths are padded
+# meet, and takes the slack the tree left down to about the margin. Hold is repaired with scan_en free, so that the shift paths are padded
 # too. Its margin covers what detailed routing takes, since the routed bank is not
 # repaired.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

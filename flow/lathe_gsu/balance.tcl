@@ -2,12 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] bank_clock.tcl]
 set stage balance
 
-# banks against the top's registers, on sign-off's way of extraction
-# The detailed-routing stage balances the banks on the router's own extraction, which
-# gives the top's clock trunks 10 to 20% less capacitance than sign-off's; by sign-off's
-# extraction the banks then came 2 to 3 ps later on average, and one bank 15 ps. This
-# stage measures each bank again at both corners on droute.spef, which
-# flow/common/extract.tcl wrote from the routed DEF, trims it, and routes the change.
+# banks against the top's registers, on the extraction of the routed DEF
+# The detailed-routing stage balances them on the router's own extraction, which gives
+# the clock trunks less capacitance than sign-off's.
 read_db [file join $build droute.odb]
 source [file join $common libraries.tcl]
 foreach corner $corners {

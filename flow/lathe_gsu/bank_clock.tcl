@@ -172,8 +172,8 @@ proc delay_bank_clock {bank registers paths aim refresh} {
   }
   # A bank still off its aim with no trim buffer added now gives the buffer that drives
   # its clk pin alone (a tree leaf or an earlier trim buffer) the size that brings it
-  # nearest: bank 0 came out of routing 15 ps late with no trim buffer to take away,
-  # and an early bank that one more buffer would overshoot stayed 6 ps early.
+  # nearest: a late bank may have no trim buffer to take away, and one more buffer may
+  # overshoot an early one.
   set driver [[$iterm getNet] getFirstOutput]
   if {abs($off) > $::bank_clock_tolerance && [llength $added] == 0 && $driver ne "NULL" &&
       [llength [[$iterm getNet] getITerms]] == 2 &&

@@ -132,7 +132,7 @@ estimate_parasitics -placement
 # trees of clk and ring_clk
 # The tree's buffers and clock gates are SLVT, as in the bank, so that the top's tree
 # and the banks' trees scale alike from FF to SS. With an LVT top over SLVT banks, a
-# bank level with the top's registers at one corner was up to 28 ps off at the other.
+# bank level with the top's registers at one corner was off at the other.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gates [get_lib_cells -quiet ICG*_ASAP7_75t_SL]
 set other_gates [get_lib_cells -quiet {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}]

@@ -67,8 +67,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1
 
 # banks and hold on extracted wires
-# Detailed routing took up to 28 ps of hold slack from shift paths whose clocks part
-# early in the tree, more than a margin on global routes could cover. The banks' clock
+# Detailed routing takes more hold slack from shift paths whose clocks part early in
+# the tree than a margin on global routes covers. The banks' clock
 # buffers and this repair's hold buffers are routed in incremental passes, up to three,
 # and the banks are measured again after each, since new nets have no wires until then.
 # The constraints are read again on the extracted wires, so that the ports are timed

@@ -102,10 +102,10 @@ set wns_limit -61
 # clock tree
 # The bank registers' clock is the pin's arrival plus the midway of the clock tree
 # paths in the bank's model, at the pin's slew, and the registers' mean against that
-# midway (clock_mean.tcl of the bank). The farthest banks came out of routing 23 to 27 ps
-# later against the top's registers than the tree stage's estimates put them (bank 0,
-# then bank 6, with SLVT trees at both levels), so the clock tree stage leaves each
-# bank 24 ps early, and the routing stages trim the others with buffers at their pins.
+# midway (clock_mean.tcl of the bank). The farthest banks come out of routing later
+# against the top's registers than the tree stage's estimates put them, so the clock
+# tree stage leaves each bank early by bank_clock_early, and the routing stages trim
+# the others with buffers at their pins.
 set bank_clock_cells [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}]
 set bank_clock_early 24.0
 set bank_clock_tolerance 2.0
