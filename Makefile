@@ -26,6 +26,7 @@ help:
 	@echo "make eco           the 850 MHz revision: timing ECO rounds on the routed 820 MHz levels"
 	@echo "make views         hand-off views of both levels and both revisions in build/views"
 	@echo "make pin-order     the committed bank pin order against the floorplan and both routed LEFs"
+	@echo "make handoff-clock, handoff-clock-850   a revision's clock and supply figures for the integration notes"
 	@echo "make signoff       both revisions to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make release       make signoff under the release bars, against the figures in runs/signoff.csv"
 	@echo "make ci            the checks that CI runs"
@@ -75,6 +76,11 @@ own-checks-850:
 	  SIGNOFF_OUT_lathe_bank=$(BUILD)/signoff/lathe_bank-850 SIGNOFF_OUT_lathe_gsu=$(BUILD)/signoff/lathe_gsu-850 \
 	  ROUTED_BANK_DEF=$(ECO_BANK)/final.def LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-850
 
+handoff-clock-850:
+	CLK_PERIOD=$(ECO_PERIOD) $(MAKE) --no-print-directory handoff-clock HANDOFF_VIEWS=$(BUILD)/views/850 \
+	  HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) ARRIVAL_EXTRA_SDC=eco/lathe_gsu_850.sdc \
+	  SIGNOFF_OUT_lathe_gsu=$(BUILD)/signoff/lathe_gsu-850 LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-850
+
 # The 850 MHz revision is built by the steps that need it, after the 820 MHz runs,
 # so that a failing round does not stop the 820 MHz sign-off.
 signoff: lathe_bank-backend lathe_gsu-backend
@@ -90,4 +96,4 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 .PHONY: help test test-model cases ci signoff release signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
-  signoff-lathe_gsu-850 own-checks-850
+  signoff-lathe_gsu-850 own-checks-850 handoff-clock-850

@@ -127,3 +127,27 @@ hold-ends:
 	@cat $(LAYOUT_CHECKS_OUT)/hold_ends.txt
 
 .PHONY: buffer-classes hold-ends
+
+# report, not a check: a revision's clock and supply figures for the integration notes,
+# from its views, its bank's register arrival files and its top's sign-off run, with
+# the arrival at sign-off's reference registers timed one corner a session
+HANDOFF_VIEWS ?= $(BUILD)/views/820
+HANDOFF_BANK_VIEWS ?= $(gsu_bank_views)
+ARRIVAL_EXTRA_SDC ?=
+handoff-clock:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)/handoff_clock
+	@for corner in SS TT FF; do \
+	  log=$(LAYOUT_CHECKS_OUT)/handoff_clock/$$corner.log; \
+	  ARRIVAL_CORNER=$$corner GSU_FINAL_NETLIST=$(FINAL_NETLIST_lathe_gsu) GSU_PARASITICS=$(PARASITICS_lathe_gsu) \
+	    ARRIVAL_BANK_VIEWS=$(HANDOFF_BANK_VIEWS) ARRIVAL_EXTRA_SDC=$(ARRIVAL_EXTRA_SDC) \
+	    ARRIVAL_EFFECTIVE_SDC=$(SIGNOFF_OUT_lathe_gsu)/timing/func/$$corner/effective.sdc \
+	    ARRIVAL_REPORT=$(LAYOUT_CHECKS_OUT)/handoff_clock/$$corner.txt \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/reference_arrival.tcl > $$log 2>&1 \
+	    || { grep -h '^Error' $$log; echo "reference arrival $$corner failed, see $$log"; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff_clock.py $(HANDOFF_VIEWS)/lathe_gsu $(HANDOFF_BANK_VIEWS) \
+	  $(LAYOUT_CHECKS_OUT)/handoff_clock $(SIGNOFF_REPORT_lathe_gsu) > $(LAYOUT_CHECKS_OUT)/handoff_clock.txt \
+	  || { cat $(LAYOUT_CHECKS_OUT)/handoff_clock.txt; exit 1; }
+	@cat $(LAYOUT_CHECKS_OUT)/handoff_clock.txt
+
+.PHONY: handoff-clock

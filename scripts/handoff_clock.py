@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Clock and supply figures of one revision for the integration notes.
+
+Reads the engine's timing models (insertion delay at clk and ring_clk, rising
+edge at an input transition of 20 ps), the bank views' register arrival files,
+the arrivals at sign-off's reference registers (scripts/reference_arrival.tcl)
+and the top's sign-off report (power at SS, current per rail at 0.63 V).
+
+usage: handoff_clock.py ENGINE_VIEWS BANK_VIEWS ARRIVALS SIGNOFF_REPORT
+Fails on a missing file or a line it cannot read.
+"""
+import json
+import os
+import re
+import sys
+
+CORNERS = ["ss", "tt", "ff"]
+SUPPLY_VOLTS = 0.63
+TRANSITION_PS = 20.0
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def read(path):
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def templates(text):
+    """index_1 of each lookup table template, by name."""
+    found = {}
+    for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
+        index = re.search(r'index_1\s*\(\s*"([^"]+)"\s*\)', body)
+        if index:
+            found[name] = [float(value) for value in index.group(1).split(",")]
+    return found
+
+
+def tree_path(text, pin, kind, tables):
+    """cell_rise of the pin's min or max clock tree path at the transition."""
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        start = text.find(f"pin({pin})")
+    if start < 0:
+        fail(f"no pin {pin} in the model")
+    block = text[start:start + 20000]
+    match = re.search(r"timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*"
+                      r'values\s*\(\s*"([^"]+)"' % kind, block)
+    if not match:
+        fail(f"no {kind}_clock_tree_path cell_rise at {pin}")
+    template, values = match.group(1), [float(value) for value in match.group(2).split(",")]
+    if template not in tables:
+        fail(f"no index_1 for template {template}")
+    index = tables[template]
+    # the library's time unit is 1 ps or 1 ns
+    unit = 1.0 if re.search(r'time_unit\s*:\s*"1ps"', text) else 1000.0
+    points = [value * unit for value in index]
+    target = TRANSITION_PS
+    if len(points) != len(values) or not points[0] <= target <= points[-1]:
+        fail(f"{pin} {kind}: table does not reach {target} ps")
+    for low in range(len(points) - 1):
+        if points[low] <= target <= points[low + 1]:
+            share = (target - points[low]) / (points[low + 1] - points[low])
+            return (values[low] + share * (values[low + 1] - values[low])) * unit
+    fail(f"{pin} {kind}: no interval")
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail("usage: handoff_clock.py ENGINE_VIEWS BANK_VIEWS ARRIVALS SIGNOFF_REPORT")
+    engine_views, bank_views, arrivals, report = sys.argv[1:]
+    lines = ["engine insertion delay, rising edge at a 20 ps transition (ps)",
+             "corner clk_min clk_max ring_clk_min ring_clk_max"]
+    for corner in CORNERS:
+        text = read(os.path.join(engine_views, f"lathe_gsu_{corner}.lib"))
+        tables = templates(text)
+        figures = [tree_path(text, pin, kind, tables) for pin in ("clk", "ring_clk") for kind in ("min", "max")]
+        lines.append(corner.upper() + " " + " ".join(f"{value:.1f}" for value in figures))
+
+    lines += ["", "mean clock arrival at sign-off's reference registers (ps)", "corner clk ring_clk"]
+    for corner in CORNERS:
+        found = {}
+        for line in read(os.path.join(arrivals, f"{corner.upper()}.txt")).splitlines():
+            words = line.split()
+            if len(words) != 4 or words[0] != corner.upper() or words[1] not in ("clk", "ring_clk"):
+                fail(f"arrival line not understood: {line}")
+            found[words[1]] = float(words[2])
+        if set(found) != {"clk", "ring_clk"}:
+            fail(f"{corner}: arrivals of {sorted(found)} only")
+        lines.append(f"{corner.upper()} {found['clk']:.1f} {found['ring_clk']:.1f}")
+
+    lines += ["", "bank register clock arrival, ideal clk at the bank's pin (ps)", "corner mean earliest latest"]
+    for corner in CORNERS:
+        text = read(os.path.join(bank_views, f"lathe_bank_{corner}_clock.txt")).strip()
+        match = re.fullmatch(r"corner (\w+) sinks (\d+) mean ([-0-9.]+) earliest ([-0-9.]+) latest ([-0-9.]+)", text)
+        if not match or match.group(1) != corner:
+            fail(f"bank arrival file of {corner} not understood: {text}")
+        lines.append(f"{corner.upper()} {float(match.group(3)):.1f} {float(match.group(4)):.1f} "
+                     f"{float(match.group(5)):.1f}")
+
+    try:
+        power = float(json.loads(read(report))["figures"]["power_mw"])
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"no power_mw in {report}: {error}")
+    lines += ["", "supply at SS", f"power {power:.1f} mW, current in VDD and in VSS "
+              f"{power / SUPPLY_VOLTS:.1f} mA at {SUPPLY_VOLTS} V"]
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
