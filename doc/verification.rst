@@ -291,3 +291,13 @@ line. The hold stage stops when a loaded driver is left unannotated, as the
 rounds' hold stage does. ``scripts/buffer_classes.py``, a report, stops on a
 netlist statement that it cannot read (seen on a one-line netlist with a
 malformed statement).
+
+``make handoff-clock`` and ``make handoff-clock-850`` are reports for the
+integration notes. ``scripts/reference_arrival.tcl`` stops when sign-off's
+resolved constraints name no reference register of a clock (seen on run
+release-3's FF constraints with those lines taken out), and
+``scripts/handoff_clock.py`` stops on a line it cannot read (seen on an
+arrival file with a clock misnamed) and on an FF model without ring hold
+checks (seen on a copy with ``hold_rising`` renamed). On run release-3's
+build they gave the figures that the integration notes then held for the
+820 MHz revision, the ring's 39 ps limit included.

@@ -4,7 +4,11 @@
 Reads the engine's timing models (insertion delay at clk and ring_clk, rising
 edge at an input transition of 20 ps), the bank views' register arrival files,
 the arrivals at sign-off's reference registers (scripts/reference_arrival.tcl)
-and the top's sign-off report (power at SS, current per rail at 0.63 V).
+and the top's sign-off report (power at SS, current per rail at 0.63 V). From the
+FF model it derives how much later a receiving engine's ring_clk may arrive than
+its neighbour's: the least clock-to-output at any ring_out_* pin, less the most
+hold at any ring_in_* pin and the constraints' hold uncertainty, over every
+table entry.
 
 usage: handoff_clock.py ENGINE_VIEWS BANK_VIEWS ARRIVALS SIGNOFF_REPORT
 Fails on a missing file or a line it cannot read.
@@ -17,6 +21,8 @@ import sys
 CORNERS = ["ss", "tt", "ff"]
 SUPPLY_VOLTS = 0.63
 TRANSITION_PS = 20.0
+# hold uncertainty of ring_clk in the constraints, ps
+RING_HOLD_UNCERTAINTY_PS = 8.0
 
 
 def fail(message):
@@ -70,6 +76,40 @@ def tree_path(text, pin, kind, tables):
     fail(f"{pin} {kind}: no interval")
 
 
+def table_values(group, names):
+    """every value of the named tables in one timing group"""
+    found = []
+    for name in names:
+        for body in re.findall(r"\b%s\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(([^;]*?)\)\s*;" % name, group, re.S):
+            numbers = re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", body)
+            if not numbers:
+                fail(f"empty {name} table")
+            found += [float(number) for number in numbers]
+    return found
+
+
+def ring_limit(text):
+    """least ring_clk to ring_out_* delay, most hold at ring_in_*, in ps"""
+    outputs, holds = [], []
+    chunks = re.split(r'(?=\bpin\s*\(\s*"?[\w\[\]]+"?\s*\))', text)
+    for chunk in chunks:
+        name = re.match(r'pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', chunk)
+        if not name or not name.group(1).startswith(("ring_out_", "ring_in_")):
+            continue
+        for group in chunk.split("timing()")[1:]:
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            if not related or not kind or related.group(1) != "ring_clk":
+                continue
+            if name.group(1).startswith("ring_out_") and kind.group(1) == "rising_edge":
+                outputs += table_values(group, ["cell_rise", "cell_fall"])
+            elif name.group(1).startswith("ring_in_") and kind.group(1) == "hold_rising":
+                holds += table_values(group, ["rise_constraint", "fall_constraint"])
+    if not outputs or not holds:
+        fail("no ring_clk arcs at ring_out_* or no hold checks at ring_in_* in the FF model")
+    return min(outputs), max(holds)
+
+
 def main():
     if len(sys.argv) != 5:
         fail("usage: handoff_clock.py ENGINE_VIEWS BANK_VIEWS ARRIVALS SIGNOFF_REPORT")
@@ -81,6 +121,13 @@ def main():
         tables = templates(text)
         figures = [tree_path(text, pin, kind, tables) for pin in ("clk", "ring_clk") for kind in ("min", "max")]
         lines.append(corner.upper() + " " + " ".join(f"{value:.1f}" for value in figures))
+        if corner == "ff":
+            ring_output, ring_hold = ring_limit(text)
+
+    lines += ["", "ring_clk between neighbouring engines, FF model, every table entry (ps)",
+              f"least clock-to-output {ring_output:.1f}, most hold {ring_hold:.1f}, "
+              f"hold uncertainty {RING_HOLD_UNCERTAINTY_PS:.1f}: the receiver's ring_clk may arrive at most "
+              f"{ring_output - ring_hold - RING_HOLD_UNCERTAINTY_PS:.1f} after the sender's"]
 
     lines += ["", "mean clock arrival at sign-off's reference registers (ps)", "corner clk ring_clk"]
     for corner in CORNERS:
