@@ -7,13 +7,15 @@ placed inside it as ``u_bank0`` to ``u_bank7``. The chip places four engines.
 Two revisions are built: the 820 MHz layout and the 850 MHz layout made from
 it by timing ECO. Both have the same outline, pins and abstracts.
 
-Every figure below is taken from the layouts of main at commit 08e744a, run
-release-3, and from the views that ``make views`` wrote from them in that
-run, unless another run is named. Release 1.0 (commit cdf513a) stays the
-release; its figures are in ``runs/release-2.rst``. Since release 1.0 the
-engine's clock trees are SLVT at both levels, the 820 MHz layout ends with
-a hold repair at FF on sign-off's way of extraction, and the 850 MHz top is
-the 820 MHz top unchanged (run hold-clock-1).
+These notes describe release 1.1 (commit 583cd6b). Every figure below is
+taken from the layouts of run release-4, ``make release`` on that commit,
+from the views that ``make views`` wrote from them in that run, and from
+``make handoff-clock`` and ``make handoff-clock-850`` on that run's build,
+unless another run is named. Release 1.0's figures (commit cdf513a) are in
+``runs/release-2.rst``. Since release 1.0 the engine's clock trees are SLVT
+at both levels, the 820 MHz layout ends with a hold repair at FF on
+sign-off's way of extraction, and the 850 MHz top is the 820 MHz top
+unchanged (run hold-clock-1).
 
 Ports
 -----
@@ -142,41 +144,41 @@ Clocks
 
 The engine's Liberty gives the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The table lists the rising
-edge at an input transition of 20 ps, from the models that ``make views`` wrote
-for the 820 MHz revision (run hold-clock-1, layouts of run release-3). The 850
-MHz models differ by at most 0.1 ps.
+edge at an input transition of 20 ps, from each revision's models of run
+release-4 (``make handoff-clock``, ``make handoff-clock-850``).
 
-.. list-table:: Insertion delay at the engine's clock pins (ps)
+.. list-table:: Insertion delay at the engine's clock pins, run release-4 (ps)
    :header-rows: 1
 
    * - corner
-     - ``clk`` min
-     - ``clk`` max
-     - ``ring_clk`` min
-     - ``ring_clk`` max
+     - ``clk`` min, 820 / 850 MHz
+     - ``clk`` max, 820 / 850 MHz
+     - ``ring_clk`` min, both
+     - ``ring_clk`` max, both
    * - SS
-     - 384.8
-     - 469.6
+     - 384.8 / 384.8
+     - 469.6 / 469.6
      - 97.7
      - 110.2
    * - TT
-     - 317.6
-     - 379.3
+     - 317.6 / 317.6
+     - 379.3 / 379.2
      - 76.5
      - 87.9
    * - FF
-     - 280.9
-     - 337.5
+     - 280.9 / 280.9
+     - 337.5 / 337.4
      - 64.7
      - 76.1
 
 The port budgets count from the clock arrival at the engine's register
 nearest the mean, which sign-off picks at each corner (``-reference_pin`` of
-its constraints in run release-3). The table gives that register's arrival,
+its constraints in run release-4). The table gives that register's arrival,
 midway between early and late, timed on sign-off's netlist and parasitics
-with the engine's constraints.
+with the engine's constraints (``scripts/reference_arrival.tcl``). Both
+revisions give the same figures, since their tops are one layout.
 
-.. list-table:: Mean clock arrival at the engine's registers (ps)
+.. list-table:: Mean clock arrival at the engine's registers, run release-4 (ps)
    :header-rows: 1
 
    * - corner
@@ -192,37 +194,43 @@ with the engine's constraints.
      - 313.5 (307.0)
      - 76.3 (82.0)
 
-Inside the engine, both levels' trees are SLVT. Each bank's insertion
-delay, from its ``clk`` pin with sign-off's BUFx4 port driver, is:
+Inside the engine, both levels' trees are SLVT. The bank's models, and the
+files that its views write beside them, give each bank register's clock
+arrival from an ideal edge at the bank's ``clk`` pin. The project's own
+check times the latest arrival at SS with sign-off's BUFx4 port driver
+ahead of the pin: 190.0 ps in both revisions (mean 164.6 ps at 820 MHz and
+164.5 ps at 850 MHz), against the specification's 200 ps.
 
-.. list-table:: Bank insertion delay, run release-3 (ps)
+.. list-table:: Bank register clock arrival from an ideal edge at the bank's pin, run release-4 (ps)
    :header-rows: 1
 
    * - corner
-     - latest arrival
-     - mean arrival
-     - latest, release 1.0
+     - mean, 820 / 850 MHz
+     - earliest, 820 / 850 MHz
+     - latest, 820 / 850 MHz
    * - SS
-     - 190.0
-     - 164.6
-     - 198.8
+     - 154.8 / 154.8
+     - 113.3 / 113.2
+     - 179.0 / 179.0
    * - TT
-     - 151.6
-     - 130.9
-     - 154.0
+     - 124.7 / 124.7
+     - 90.8 / 90.8
+     - 144.7 / 144.7
    * - FF
-     - 133.1
-     - 113.9
-     - 132.8
+     - 109.5 / 109.5
+     - 79.4 / 79.4
+     - 128.2 / 128.2
 
 The top reaches each bank's pin earlier than its own registers that talk to
 the bank by about the bank's mean arrival. ``make clock-spread`` gives each
-bank's registers against those registers. At SS they run from -16.9 to
--1.3 ps (mean -7.6 ps), and at FF from +1.5 to +8.8 ps (mean +5.7 ps).
-Release 1.0 had -28.2 to -2.2 ps and -9.0 to +27.2 ps. The same holds at
-850 MHz, whose clock trees are frozen. ``clk`` enters 659 um from the
-farthest bank pin, and the top's registers at the banks average 454.1 ps at
-SS and 311.3 ps at FF (specification, Clocks and resets).
+bank's registers against those registers. In the 820 MHz revision they run
+from -16.9 to -1.3 ps at SS (mean -7.6 ps) and from +1.5 to +8.8 ps at FF
+(mean +5.7 ps); in the 850 MHz revision, whose clock trees are frozen, from
+-17.0 to -1.4 ps at SS (mean -7.6 ps) and from +1.5 to +8.7 ps at FF (mean
++5.7 ps). Release 1.0 had -28.2 to -2.2 ps and -9.0 to +27.2 ps. ``clk``
+enters 659 um from the farthest bank pin, and in both revisions the top's
+registers at the banks average 454.1 ps at SS and 311.3 ps at FF, the top's
+latency (specification, Clocks and resets).
 
 The chip's tree must reach each engine's ``clk`` pin earlier than the chip's
 own registers at that engine's ports by the mean arrival above, so that the
@@ -231,8 +239,8 @@ Any error in this balance is taken from the chip's share of the port budgets.
 
 On ``ring_clk`` the engines exchange frames directly, so the skew between two
 neighbours on the ring sets a hold limit. Over every table entry, the
-FF model of either revision (``make views``, run hold-clock-1 on the layouts
-of run release-3) gives at least 107.4 ps from ``ring_clk`` to any
+FF model of either revision (run release-4, ``make handoff-clock`` and
+``make handoff-clock-850``) gives at least 107.4 ps from ``ring_clk`` to any
 ``ring_out_*`` pin and at most 60.1 ps of hold at any ``ring_in_*`` pin. With
 the 8 ps hold uncertainty of the constraints, the ``ring_clk`` pin of the
 receiving engine must be reached no more than 39 ps after that of the sending
@@ -309,7 +317,7 @@ the ``clk`` domain and pass through both chains of bank ``i``, and chain 8 is
 the ring domain. The scan flops have only an inverting output, so a chain
 inverts or not by the inverters along it. The table was traced with
 ``scripts/scan_chains.py`` in the final netlists of both revisions, which agree.
-The placed netlists of run release-3's scan check give the same flop
+The placed netlists of run release-4's scan check give the same flop
 counts and polarities.
 
 .. list-table:: Engine scan chains
@@ -360,11 +368,11 @@ of its own sign-off run.
    * - 820 MHz
      - 344.4 mW
      - 546.7 mA
-     - ``build/signoff/lathe_gsu/report.json``, run release-3
+     - ``build/signoff/lathe_gsu/report.json``, run release-4
    * - 850 MHz
      - 351.1 mW
      - 557.3 mA
-     - ``build/signoff/lathe_gsu-850/report.json``, run release-3
+     - ``build/signoff/lathe_gsu-850/report.json``, run release-4
 
 The specification's static drop limit is 3% per rail over the engine, shared
 as 1.0% in the bank and 2.0% in the top. The engine's own drop is the sum of
@@ -372,7 +380,7 @@ the two, measured from its M7 pins. The chip's grid must therefore deliver the
 nominal 0.63 V at the engine's M7 pins, and its own drop up to those pins is
 outside the engine's 3%.
 
-.. list-table:: Static drop at SS, run release-3 (% of 0.63 V)
+.. list-table:: Static drop at SS, run release-4 (% of 0.63 V)
    :header-rows: 1
 
    * - revision, rail
@@ -448,7 +456,7 @@ Revisions
 ---------
 
 The 850 MHz revision is made by one ECO round at each level on the routed
-820 MHz databases (runs hold-clock-1 and release-3). The bank's round touched
+820 MHz databases (runs hold-clock-1 and release-4). The bank's round touched
 147 instances (36 resized, 103 swapped between RVT and LVT, 8 buffers added,
 7 moved) for a setup margin of 90 ps. The 820 MHz top meets the round's
 margins of 90 ps setup and 12 ps hold at FF already, so its round touched
@@ -474,14 +482,17 @@ and the LEF files of both levels are identical between the revisions.
    * - bank power at SS
      - 42.23 mW
      - 43.03 mW
-   * - worst hold at FF by sign-off, run release-3
+   * - worst setup at SS by sign-off, run release-4
+     - bank +99.8 ps, top +220.4 ps
+     - bank +97.8 ps, top +194.5 ps
+   * - worst hold at FF by sign-off, run release-4
      - bank +14.8 ps, top +13.0 ps
      - bank +14.6 ps, top +13.0 ps
-   * - sign-off under the release bars, run release-3
+   * - sign-off under the release bars, run release-4
      - SIGNOFF PASS at both levels
      - bank SIGNOFF PASS; top 30 checks passed, ``frozen`` failed as an
        open 'tool:' row (the command stops on a layout that equals its
-       start)
+       start); ``make lathe_gsu-eco-unchanged`` passed in its place
 
 The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels
 and from the parasitics of their 820 MHz sign-off runs, which the rounds'

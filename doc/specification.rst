@@ -790,7 +790,7 @@ The top's latency follows from the floorplan. ``clk`` enters on the north
 edge at (221.6, 538.1) um, and the banks' ``clk`` pins sit on their west
 edges; the farthest, bank 0's at (30.2, 70.2) um, lies 659 um away (191 um
 across and 468 um down), the nearest, bank 7's, 88 um. On the routed top
-(run release-3) the tree reaches the bank pins through 7 to 9 SLVT buffers,
+(runs release-3 and release-4, one layout) the tree reaches the bank pins through 7 to 9 SLVT buffers,
 30 to 55 ps each at SS with the wire they drive: 293 to 310 ps at SS and 213
 to 222 ps at FF. Adding the bank's mean register arrival (155 ps at SS,
 110 ps at FF with an ideal clock) gives about 450 to 465 ps at SS and 325 to
@@ -954,7 +954,8 @@ with FF alone repairs every end under 13 ps, in the functional mode with
 ``scan_en`` free and in the shift mode: the 12 ps margin and 1 ps for the wires
 of the changed nets, which are routed after the repair. The 850 MHz rounds
 keep their hold stage on the parasitics of the 820 MHz sign-off run; on
-the layouts of run release-3 it found no end under 12 ps at either level.
+the layouts of runs release-3 and release-4 it found no end under 12 ps at
+either level (bank +14.8 ps, top +13.0 ps in run release-4).
 
 The bank's round runs first, and its views at 850 MHz, one corner a session,
 are the top's. The setup uncertainty of ``clk`` stays at 36.6 ps, the 820 MHz

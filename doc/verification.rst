@@ -299,5 +299,5 @@ release-3's FF constraints with those lines taken out), and
 ``scripts/handoff_clock.py`` stops on a line it cannot read (seen on an
 arrival file with a clock misnamed) and on an FF model without ring hold
 checks (seen on a copy with ``hold_rising`` renamed). On run release-3's
-build they gave the figures that the integration notes then held for the
-820 MHz revision, the ring's 39 ps limit included.
+build they gave the 820 MHz figures that the integration notes then held,
+and on run release-4's build the ring's limit of 39 ps that the notes gave.

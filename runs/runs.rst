@@ -220,3 +220,18 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 3,215, top 3,155 (sign-off cell area)
      - `Release run on main after release 1.0 <release-3.rst>`_
+   * - release-4
+     - both, both revisions
+     - ``make release`` from a clean checkout of commit 583cd6b, 105 min;
+       SIGNOFF PASS at three levels, the 850 MHz top failed only its open
+       ``frozen`` row (a round that touched nothing;
+       ``make lathe_gsu-eco-unchanged`` passed); every own check passed;
+       release 1.1
+     - 0 (worst slack: 820 MHz bank +99.8, top +220.4; 850 MHz bank +97.8,
+       top +194.5)
+     - 0
+     - at FF: 820 MHz top +13.0, bank +14.8; 850 MHz top +13.0, bank +14.6
+     - 0
+     - 0
+     - bank 3,215, top 3,155 (sign-off cell area)
+     - `Release run of release 1.1 <release-4.rst>`_
