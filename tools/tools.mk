@@ -24,15 +24,16 @@ RTL_FILES_lathe_gsu ?= $(RTL_COMMON) $(RTL_ARITH) $(RTL_BANK) $(RTL_TOP)
 # timing ECO needs. An SDC line that synthesis could not apply only warns there
 # (SDC-002), so the rule fails on it.
 SYNTH_CLK_PERIOD ?= 1176.4
+# $(call synthesis_rule,LEVEL,BUILD FOLDER,RTL FILES)
 define synthesis_rule
-$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc $$(RTL_FILES_$(1))
+$(2)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc $(3)
 	@mkdir -p $$(@D)
-	CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(GATESYN) tools/synth.tcl $(1) $$(@D) constraints/$(1)_func.sdc $(THREADS) $$(RTL_FILES_$(1)) \
+	CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(GATESYN) tools/synth.tcl $(1) $$(@D) constraints/$(1)_func.sdc $(THREADS) $(3) \
 	  > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
 	@! grep "SDC-002" $$(@D)/synth.log || { rm -f $$@; exit 1; }
 	@grep -h "\[FLOW-040\]" $$(@D)/synth.log
 endef
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level),$(BUILD),$$(RTL_FILES_$(level)))))
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 
