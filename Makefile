@@ -12,6 +12,7 @@ include flow/lathe_bank/backend.mk
 include flow/lathe_gsu/flow.mk
 include flow/lathe_gsu/backend.mk
 include eco/eco.mk
+include eco/discard.mk
 include flow/views.mk
 include model/murphi/model.mk
 include scripts/checks.mk

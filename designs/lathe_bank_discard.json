@@ -1,0 +1,98 @@
+{
+  "top": "lathe_bank",
+  "files": [
+    "build/discard/src/rtl/common/lathe_clock_gate.sv",
+    "build/discard/src/rtl/common/lathe_reset_sync.sv",
+    "build/discard/src/rtl/common/lathe_sync.sv",
+    "build/discard/src/rtl/arith/lathe_bf16_round.sv",
+    "build/discard/src/rtl/arith/lathe_fp32_add.sv",
+    "build/discard/src/rtl/arith/lathe_fp32_add_align.sv",
+    "build/discard/src/rtl/arith/lathe_fp32_add_round.sv",
+    "build/discard/src/rtl/arith/lathe_fp32_mul.sv",
+    "build/discard/src/rtl/arith/lathe_fp32_mul_product.sv",
+    "build/discard/src/rtl/arith/lathe_fp32_mul_round.sv",
+    "build/discard/src/rtl/arith/lathe_recip16.sv",
+    "build/discard/src/rtl/arith/lathe_sqrt16.sv",
+    "build/discard/src/rtl/bank/lathe_accumulate_unit.sv",
+    "build/discard/src/rtl/bank/lathe_adam_lane.sv",
+    "build/discard/src/rtl/bank/lathe_bank.sv",
+    "build/discard/src/rtl/bank/lathe_bank_input.sv",
+    "build/discard/src/rtl/bank/lathe_bank_memory.sv",
+    "build/discard/src/rtl/bank/lathe_bank_registers.sv",
+    "build/discard/src/rtl/bank/lathe_dirty_flags.sv",
+    "build/discard/src/rtl/bank/lathe_entry_access.sv",
+    "build/discard/src/rtl/bank/lathe_lookup_path.sv",
+    "build/discard/src/rtl/bank/lathe_sram_256x128.sv",
+    "build/discard/src/rtl/bank/lathe_sram_256x64.sv",
+    "build/discard/src/rtl/bank/lathe_sweep_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.2195,
+      "target_ns": 1.2195
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lathe_gsu_tb",
+    "files": [
+      "build/discard/src/rtl/top/lathe_bank_arbiter.sv",
+      "build/discard/src/rtl/top/lathe_command_sequencer.sv",
+      "build/discard/src/rtl/top/lathe_crossbar.sv",
+      "build/discard/src/rtl/top/lathe_gsu.sv",
+      "build/discard/src/rtl/top/lathe_lane_buffer.sv",
+      "build/discard/src/rtl/top/lathe_pipe.sv",
+      "build/discard/src/rtl/top/lathe_return_collector.sv",
+      "build/discard/src/rtl/top/lathe_ring_station.sv",
+      "build/discard/src/rtl/top/lathe_status_return.sv",
+      "build/discard/src/tb/lathe_tb_monitor_pkg.sv",
+      "build/discard/src/tb/lathe_tb_arith_pkg.sv",
+      "build/discard/src/tb/lathe_gsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=starvation",
+      "+test=sweep_twice",
+      "+test=arithmetic",
+      "+test=adam",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_minimum +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=sweep_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lathe_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lathe_bank/settings.tcl",
+    "sdc": [
+      "constraints/lathe_bank_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
