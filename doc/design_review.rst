@@ -221,3 +221,78 @@ Budgets
      - Bank insertion delay at most 200 ps at SS; the top's tree reaches each
        bank pin earlier by the bank's insertion delay.
      - Flat timing across the hierarchy (run top-signoff-1).
+
+Discard revision
+----------------
+
+These findings concern the discard revision (specification, section Discard
+revision). None of the tests and runs in the last column has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - New flops placed by their loads take their neighbours' clock and scan
+       chain. The held discard bit's load is in the core, so it would be
+       clocked by ``clk`` and sample ring data unsynchronized. The bank's
+       discard register, placed by the SRAMs, would sit on the lookup's
+       gated clock and never load during a sweep, so a discard sweep would
+       write parameters.
+     - serious
+     - Each new flop keeps the clock net that the patched synthesis gives it,
+       is placed within reach of that net's sinks in its own domain and
+       joins a chain of its own domain, chain 8 for a ring register
+       (specification, section Discard revision).
+     - Equivalence proof of each discard level's final netlist against its
+       patched RTL. Sign-off crossings of ``lathe_gsu-discard``. Scan shift
+       simulation of both discard levels. Discard cases of the patched
+       testbench, in which a discard sweep writes no parameter. Not run yet.
+   * - D2
+     - The ``frozen`` check kept placement, but the 850 MHz repair stages
+       move the cells that they resize (7 in the bank's round of run
+       release-4), so ``frozen`` fails on cells that no ``except`` list can
+       name in advance.
+     - serious
+     - ``frozen`` keeps ports, clock tree, pins, pin order and outline, as
+       the 850 MHz configurations do, and lists each new flop under
+       ``except``. The round's record lists the moved and removed cells.
+     - Sign-off ``frozen`` of ``lathe_bank-discard`` and
+       ``lathe_gsu-discard`` and the record of each level's round. Not run
+       yet.
+   * - D3
+     - The hold stage needs sign-off's FF parasitics of the same layout,
+       which do not exist for the patched layout. The router's extraction
+       reads hold up to 7 ps high against the 12 ps aim, and the new paths
+       from the flop to the SRAM write enables need hold buffers.
+     - serious
+     - The patched DEF is extracted by the flow's extraction script, the
+       way sign-off extracts it, and the hold stage and its parasitics match
+       check read that extraction.
+     - Hold at FF by sign-off at ``lathe_bank-discard`` and
+       ``lathe_gsu-discard``, func and shift, against the 12 ps aim. Not run
+       yet.
+   * - D4
+     - Driving ``cmd_data[0]`` with the held bit on the sweep word and with
+       0 on every other word would zero that bit in every word write and
+       entry command, so entry writes would clear the dirty flag and entries
+       with index bit 3 set would be misaddressed.
+     - minor
+     - Only the sweep word (``cmd_op`` 2) carries the held bit in
+       ``cmd_data[0]``. Every other command word is unchanged.
+     - Discard cases of the patched testbench: entry writes with the dirty
+       flag set and entries with index bit 3 set, on the discard revision.
+       Not run yet.
+   * - D5
+     - A held bit named outside the crossing list is an unlisted crossing,
+       and the constraint exception of the held set covers only
+       ``u_ring_station/held_*``.
+     - minor
+     - The bit is named ``held_discard`` and added to the held set's
+       qualified crossing entry.
+     - Sign-off crossings of ``lathe_gsu-discard``. Not run yet.

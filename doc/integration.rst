@@ -497,3 +497,37 @@ and the LEF files of both levels are identical between the revisions.
 The 850 MHz views are built by ``make eco`` from the routed 820 MHz levels
 and from the parasitics of their 820 MHz sign-off runs, which the rounds'
 hold stage reads; make runs those sign-off runs first where none has run.
+
+Discard revision
+----------------
+
+The discard revision is the 850 MHz revision with a discard sweep added by a
+functional ECO (specification, section Discard revision). It is not part of
+release 1.1. Software can tell it by its ID, 0x4C470002, where the 820 MHz
+and 850 MHz revisions read 0x4C470001.
+
+When the loss-scale check finds a non-finite gradient, software writes
+COMMAND with code 1 and bit 2 set (0x00000005) in place of the sweep. It
+then waits for STATUS.busy to clear and checks done, as for a sweep. COMMAND
+reads 1 in bit 2 after a discard sweep and 0 after a sweep, and the write
+response already shows it, so software can see which sweep ran. A discard
+sweep reads no constant, so LR, EPS, BETA1 and BETA2 need not be written
+for it. The engine keeps no step count, and the bias correction that
+software folds into lr is not advanced for the dropped step.
+
+A discard sweep takes the same cycles as a sweep of the same dirty entries.
+It clears every dirty flag and leaves every parameter and moment as it was.
+A core reset that cuts it ends it as aborted, and leaves the entries as a
+completed discard sweep would, since the reset clears the remaining flags and
+the discard sweep writes no parameter. The outcomes where a discard sweep meets other events
+are given in the Lathe-GSU interface, section Discard revision.
+
+Clock and supply figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not measured yet. The revision's insertion delays, reference arrivals, bank
+register arrivals, scan chain lengths, supply current and static drop will be
+given here from its runs. The 850 MHz figures above do not stand for it,
+because its layouts add flops, cells and wires. Its outline, pins and pin
+order are to be those of the 850 MHz revision, which sign-off's ``frozen``
+check of each discard level will compare.

@@ -135,3 +135,150 @@ core's busy and acknowledge are seen low.
 No port accepts a transfer while the logic behind it is in reset. The first
 transfer after a reset can be made in the first cycle in which the ready is
 high.
+
+Discard revision
+----------------
+
+The discard revision (specification, section Discard revision) adds the
+discard sweep. Everything not stated here is as above and as in the
+specification.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: ID
+   :header-rows: 1
+
+   * - revision
+     - ID
+   * - 820 MHz, 850 MHz
+     - 0x4C470001
+   * - discard
+     - 0x4C470002
+
+.. list-table:: COMMAND in the discard revision
+   :header-rows: 1
+
+   * - bits
+     - write
+     - read
+   * - [1:0]
+     - command code (1 sweep, 2 entry read, 3 entry write)
+     - code of the last accepted command
+   * - [2]
+     - with code 1, a discard sweep in place of a sweep; ignored with any
+       other code
+     - 1 if the last accepted command was a discard sweep, else 0
+   * - [31]
+     - ignored
+     - 1 if the last write to this register was accepted
+   * - other bits
+     - ignored
+     - 0
+
+An accepted write sets bits [2:0] together, so bit 2 reads back as 0 after an
+entry read or entry write written with bit 2 set. A refused write and a write
+of code 0 leave bits [2:0] as they were and clear bit 31. The response to a
+COMMAND write carries the register after the write, bit 2 included.
+
+.. list-table:: Response to a COMMAND write
+   :header-rows: 1
+
+   * - write
+     - response
+   * - 0x00000005, accepted
+     - 0x80000005
+   * - 0x00000001, accepted
+     - 0x80000001
+   * - 0x00000006, accepted
+     - 0x80000002
+   * - any, refused, or of code 0
+     - bits [2:0] as they read before the write, bit 31 clear
+
+Bank command port
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cmd_op
+     - name
+     - effect in the bank
+   * - 2
+     - sweep
+     - runs the sweep with the constants in word registers 0 to 3.
+       ``cmd_data[0]`` at 1 makes it a discard sweep. ``cmd_data[31:1]`` are
+       ignored.
+
+The bank takes ``cmd_data[0]`` into its discard register when it accepts the
+sweep, and a core reset clears the register. The command sequencer sends the
+held bit in ``cmd_data[0]`` of the sweep word only. Every other command word
+is as released, so an entry write with the dirty flag set, and an entry with
+index bit 3 set, behave as in the 820 MHz and 850 MHz revisions. The sweep
+word goes to every bank at one edge, so every bank runs the same kind of
+sweep.
+
+Discard sweeps that meet
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - events
+     - resource
+     - outcome
+   * - core reset at any cycle of a discard sweep, from acceptance to the
+       end of the acknowledge phase
+     - engine
+     - the command ends as aborted, or as done if the acknowledge is seen
+       at the same edge, as a sweep does. The core reset clears every
+       remaining flag, as it always does. Which entries were already swept
+       is as for a sweep, but a discard sweep writes no parameter SRAM, so
+       every parameter and moment keeps its value and every entry reads zero
+       accumulators afterwards.
+   * - ring reset during a discard sweep
+     - ring registers, held set
+     - COMMAND reads 0 in bit 2, as in every other bit, until the next
+       accepted write. The held bit has no reset, so a command that the core
+       has seen runs to its end as a discard sweep, and the core's state is
+       as for a sweep cut by a ring reset.
+   * - COMMAND write during a discard sweep
+     - command register
+     - refused as during any command. Bit 31 reads 0, and bits [2:0] keep
+       the running discard sweep's code and bit 2.
+   * - discard sweep, then sweep
+     - bank discard register
+     - the sweep loads the register with 0 and writes parameters as
+       released. It steps only entries made dirty by accumulates after the
+       discard sweep, from the moments that the discard sweep left unchanged.
+   * - sweep, then discard sweep
+     - dirty flags
+     - the discard sweep clears only the flags set by accumulates after the
+       sweep. Parameters and moments keep the sweep's values.
+   * - discard sweep with no dirty entry
+     - engine
+     - runs for the cycles of a sweep with no dirty entry, changes nothing
+       and ends as done. COMMAND bit 2 reads 1.
+   * - entry read after a discard sweep
+     - entry
+     - words 4 and 5 read zero and word 6 reads 0. Words 0 to 3 hold the
+       values from before the discard sweep.
+   * - entry read during a discard sweep
+     - command register
+     - not possible. The write is refused while busy, as during a sweep.
+   * - entry write with the dirty flag set, then discard sweep
+     - entry
+     - the discard sweep clears the flag. Parameters and moments keep the
+       written values.
+   * - lookups and accumulates after a discard sweep
+     - entry
+     - a lookup returns the features of the parameters from before the
+       discard sweep. An
+       accumulate starts from zero accumulators, since the flag is clear.
+   * - operand register write during a discard sweep
+     - held operand set
+     - the register takes the write and the held set keeps its copy, as
+       in any command. A discard sweep does not read the copy.
+
+Requests never meet a discard sweep, because the lanes are closed for it as
+for any command.

@@ -966,3 +966,195 @@ name and the banks and SRAMs compared at their pins, and the revision's
 sign-off configurations
 compare its layout with the 820 MHz layout (ports, logic, clock tree, pins,
 pin order and outline).
+
+Discard revision
+----------------
+
+Mixed-precision training skips an optimizer step when the loss-scale check
+finds a non-finite gradient. The gradients of that step must then be dropped,
+with every dirty flag cleared and no parameter or moment changed. The
+released revisions can do that only by an entry read of every entry and an
+entry write of each dirty one. The discard revision adds a discard sweep for
+it. It is made as a functional ECO on the routed 850 MHz databases of both
+levels, and the 820 MHz and 850 MHz revisions stay exactly as released.
+
+Function
+~~~~~~~~
+
+A discard sweep walks the dirty flags as a sweep does and takes the same
+number of cycles for the same dirty entries. Each flag is cleared at the edge
+that reads its entry, so the entry's accumulators read as zero from then on.
+The Adam lane runs as in a sweep, but the sweep's parameter SRAM writes are
+suppressed, so parameters and moments keep their values. The table lists
+everything that differs from the 820 MHz and 850 MHz revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 820 MHz and 850 MHz revisions
+     - discard revision
+   * - COMMAND write of code 1 with bit 2 set
+     - a sweep
+     - a discard sweep
+   * - COMMAND bit 2 on read
+     - 0
+     - 1 if the last accepted command was a discard sweep, else 0
+   * - COMMAND bit 2 with code 2 or 3
+     - ignored
+     - ignored, reads back as 0
+   * - ID
+     - 0x4C470001
+     - 0x4C470002
+   * - bank ``cmd_op`` 2
+     - sweep
+     - sweep, made a discard sweep by ``cmd_data[0]`` at 1
+
+Entry commands, lookups, accumulates, STATUS and both resets behave as
+released. STATUS.busy, done and aborted follow a discard sweep as they follow
+a sweep. A core reset during a discard sweep ends it as aborted and clears
+the remaining flags, as a core reset always does. The operand registers
+are copied into the held set as for any command, although a discard sweep
+reads none of them. The bank takes ``cmd_data[0]`` into a discard register
+whenever it accepts a sweep, so every sweep sets or clears it. Only the sweep
+word carries the held bit in ``cmd_data[0]``. Every other command word is
+unchanged, so entry writes with the dirty flag set and entries with index
+bit 3 set behave as released. The Lathe-GSU interface, section Discard
+revision, gives the register fields and the outcome wherever a discard sweep
+meets another event.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - new register
+     - clock, reset
+     - change
+   * - ring station
+     - ``command_discard``
+     - ``ring_clk``, ring reset
+     - COMMAND bit 2, taken with the code when a command is accepted. The
+       response to a COMMAND write carries bit 2 as it reads after the write.
+   * - ring station
+     - ``held_discard``
+     - the held set's gated clock, none
+     - one more bit of the held operand set, loaded with it and stable
+       whenever the core samples it
+   * - ring station
+     -
+     -
+     - ID constant 0x4C470002
+   * - command sequencer
+     - ``discard``
+     - the gated word clock, none
+     - loaded from ``held_discard`` at command start with the other operands.
+       With ``cmd_op`` 2 the sequencer drives ``cmd_data`` as
+       ``{words[0][31:1], discard}``.
+   * - bank
+     - ``discard``
+     - ``clk``, bank core reset
+     - loaded with ``cmd_data[0]`` when the bank accepts a sweep. The sweep's
+       chip enable and write enable of each parameter SRAM are ANDed with its
+       inverse.
+
+``held_discard`` carries the ``held_`` prefix of the held set, so it falls
+under the held set's qualified crossing and its constraint exception
+(``u_ring_station/held_*``). The accumulator SRAMs and the dirty flags are
+untouched, so the flags clear as in a sweep. No port, pin, SRAM, clock gate or
+clock buffer is added. The changes are kept as patches in ``eco/`` (the
+RTL's in ``eco/discard_rtl.patch``), because the released RTL and testbench
+stay as they are.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``make discard-src`` applies the patches to a copy of the RTL and testbench,
+and ``make discard-synth`` synthesizes the patched RTL of both levels with the
+frozen flow's settings. The registers whose fan-in changed are found by name
+against the 850 MHz netlist of the level, since register names match between
+two syntheses and gate and net names do not. Their cones, and the gates that
+now read them, are copied into the routed 850 MHz database of the level.
+
+Each new flop keeps the clock net that the patched synthesis gives it and is
+placed within reach of that net's sinks, in its own domain. A new flop must
+not be placed by its loads, because placement then gives it its neighbours'
+clock and scan chain. The held bit's load lies in the core, so a flop placed
+there would be clocked by ``clk`` and sample ring data unsynchronized. The
+bank's discard register drives the parameter SRAM enables, and a flop placed
+by the SRAMs would sit on the lookup's gated clock and never load during a
+sweep. Every new
+flop is a scan flop and joins the nearest chain of its own domain, chain 8
+for a ring register.
+
+Other new cells are placed in free sites next to their loads with every other
+cell fixed, and only the changed nets are routed again. The hold stage of the
+850 MHz rounds reads the parasitics of the 820 MHz sign-off run, which do not
+exist for the patched layout, and the router's own extraction reads hold up to
+7 ps high against the 12 ps aim. The patched DEF is therefore extracted by the
+flow's extraction script (``flow/common/extract.tcl``), the way sign-off
+extracts it, and the 850 MHz round's hold and setup stages run on that
+extraction, with the parasitics match check pointed at the patched DEF. The
+new paths from the bank's discard register to the parameter SRAM write
+enables are expected to need hold buffers. Fill, GDS and the hand-off views
+follow, and the top is built on the views of the discard bank.
+
+Each level's final netlist is proved equivalent to its patched RTL with
+``scan_en`` held at 0 and the scan outputs removed from both sides, the top
+with its banks as black boxes.
+
+Sign-off
+~~~~~~~~
+
+The revision is signed off at the levels ``lathe_bank-discard`` and
+``lathe_gsu-discard``, at 850 MHz with the 850 MHz constraints. The top is
+judged on the discard bank's views and that bank's own sign-off run. The
+``frozen`` check compares each level's final layout with its routed 850 MHz
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frozen`` item
+     - setting
+     - reason
+   * - ports, clock tree, pins, pin order, outline
+     - kept
+     - as in the 850 MHz configurations
+   * - each new flop
+     - listed under ``except``
+     - a new sink of a clock net that the tree already had, with no clock
+       cell added
+   * - logic
+     - not kept
+     - the function changes
+   * - placement
+     - not kept
+     - the repair stages move the cells that they resize (7 in the bank's
+       850 MHz round of run release-4), so the moved cells cannot be named
+       in advance
+
+The round's record lists the moved and removed cells in their place.
+
+Aims
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - aim
+   * - limits
+     - every locked limit of the specification
+   * - core clock
+     - 850 MHz (1176.4 ps), setup uncertainty 36.6 ps
+   * - setup at SS by sign-off, func and shift
+     - at least +90 ps at each level
+   * - hold at FF by sign-off, func and shift
+     - at least +12 ps at each level
+   * - instances touched
+     - tens per level, well inside 3% of a bank and 5% of the top
+   * - 820 MHz and 850 MHz revisions
+     - unchanged
