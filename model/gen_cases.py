@@ -242,6 +242,52 @@ def sweep_twice_cases():
     return lines
 
 
+# discard sweep, then sweep
+# discard.hex has the fields of sweep_twice.hex, with a discard sweep in place of the
+# first sweep, and only the discard revision's testbench reads it. The last line drops
+# the non-finite gradients of a skipped step.
+
+DISCARD_SCENARIOS = [
+    (0x000B, 0, [0x3F000000, 0xBE800000, 0x3C003C00, 0x38003800, 0x40400000, 0xC0A00000, 0], 0xC0004000, 0xBF803F80),
+    (0x0A5C, 1, [0x3DCCCCCD, 0xC0490FDB, 0xBC233C23, 0x39513A83, 0x3F800000, 0xC0000000, 1], 0x3E4CBD80, 0x3F803E4C),
+    (0x13F1, 2, [0x3F800000, 0x3F800000, 0x3A003A00, 0x37003700, 0x3F800000, 0xBF800000, 1], 0x3C003F80, 0xBC00C000),
+    (0x1FF8, 0, [0x3E000000, 0xBE000000, 0x3F7F3F7F, 0x3F7F3F7F, 0x00000000, 0x00000000, 0], 0x40804080, 0xC080C080),
+    (0x0ECF, 1, [0x3F2A1C35, 0xBE9D3A11, 0xBA803B20, 0x2C8D3481, 0x7F800000, 0x00000000, 1], 0x7FC07F80, 0x3F80BF80),
+]
+
+
+def run_discard(engine, index, group, initial, first, second, discard=True):
+    constants = GROUPS[group]
+    engine.entry_write(index, initial)
+    engine.accumulate(index, first)
+    engine.sweep(*constants, discard=discard)
+    after_discard = engine.entry_read(index)
+    engine.accumulate(index, second)
+    engine.sweep(*constants)
+    return after_discard, engine.entry_read(index)
+
+
+def discard_cases():
+    lines = []
+    for index, group, initial, first, second in DISCARD_SCENARIOS:
+        after_discard, after_sweep = run_discard(Engine(), index, group, initial, first, second)
+        assert after_discard == initial[:4] + [0, 0, 0], f"scenario {index:04x} changed the entry"
+
+        # a sweep in its place, and a discard sweep that leaves the flag set
+        swept, _ = run_discard(Engine(), index, group, initial, first, second, discard=False)
+        kept = Engine()
+        kept.entry_write(index, initial)
+        kept.accumulate(index, first)
+        kept.accumulate(index, second)
+        kept.sweep(*GROUPS[group])
+        assert swept[:4] != after_discard[:4], f"scenario {index:04x} misses a written parameter word"
+        assert kept.entry_read(index) != after_sweep, f"scenario {index:04x} misses a flag left set"
+
+        words = [index, group] + initial + [first] + after_discard + [second] + after_sweep
+        lines.append(fields(*[(word, 32) for word in words]))
+    return lines
+
+
 # collisions
 
 def collision_cases(rng):
@@ -293,6 +339,7 @@ def generate():
         "adam.hex": adam_cases(rng),
         "sweep_twice.hex": sweep_twice_cases(),
         "collision.hex": collision_cases(rng),
+        "discard.hex": discard_cases(),
     }
 
 

@@ -7,10 +7,14 @@ SIGN32 = 0x80000000
 ENTRIES = 8192
 ENTRY_WORDS = 7
 ID_VALUE = 0x4C470001
+DISCARD_ID_VALUE = 0x4C470002
 
 SWEEP = 1
 ENTRY_READ = 2
 ENTRY_WRITE = 3
+
+# COMMAND bit 2 of the discard revision, with code 1
+DISCARD = 0x4
 
 
 # formats
@@ -230,18 +234,18 @@ def lookup(param):
 # engine
 
 class Engine:
-    def __init__(self, or_writes=False):
+    def __init__(self, or_writes=False, entries=ENTRIES):
         # the sram has no reset, so scripts must write every entry they check
         self.or_writes = or_writes
-        self.params = [0] * ENTRIES
-        self.accs = [0] * ENTRIES
-        self.dirty = [False] * ENTRIES
+        self.params = [0] * entries
+        self.accs = [0] * entries
+        self.dirty = [False] * entries
 
     def _store(self, memory, index, word):
         memory[index] = memory[index] | word if self.or_writes else word
 
     def core_reset(self):
-        self.dirty = [False] * ENTRIES
+        self.dirty = [False] * len(self.dirty)
 
     def lookup(self, index):
         return lookup(self.params[index])
@@ -250,11 +254,13 @@ class Engine:
         self._store(self.accs, index, accumulate(self.accs[index], grad, self.dirty[index]))
         self.dirty[index] = True
 
-    def sweep(self, lr, eps, beta1, beta2):
-        for index in range(ENTRIES):
+    def sweep(self, lr, eps, beta1, beta2, discard=False):
+        # a discard sweep clears the same flags and writes no parameter word
+        for index in range(len(self.dirty)):
             if self.dirty[index]:
-                param = adam_entry(self.params[index], self.accs[index], lr, eps, beta1, beta2)
-                self._store(self.params, index, param)
+                if not discard:
+                    param = adam_entry(self.params[index], self.accs[index], lr, eps, beta1, beta2)
+                    self._store(self.params, index, param)
                 self.dirty[index] = False
 
     def entry_read(self, index):
@@ -269,6 +275,91 @@ class Engine:
         self._store(self.params, index, param)
         self._store(self.accs, index, (words[4] & 0xFFFFFFFF) | ((words[5] & 0xFFFFFFFF) << 32))
         self.dirty[index] = bool(words[6] & 1)
+
+
+# bank command port
+
+BANKS = 8
+BANK_ENTRIES = ENTRIES // BANKS
+
+OP_WRITE = 0
+OP_READ = 1
+OP_SWEEP = 2
+OP_ENTRY = 3
+
+
+def bank_commands(code, index, words, discard_revision=False, discard=False):
+    # the sequencer's command words in order, as (bank, op, addr, data), bank None for all eight
+    bank = index & 7
+    entry = (index >> 3) & 0x3FF
+    if code == SWEEP:
+        sweep_data = words[4]
+        if discard_revision:
+            sweep_data = (words[4] & ~1) | int(discard)
+        return [(None, OP_WRITE, k, words[k]) for k in range(4)] + [(None, OP_SWEEP, 0, sweep_data)]
+    if code == ENTRY_WRITE:
+        return [(bank, OP_WRITE, 4 + k, words[k]) for k in range(ENTRY_WORDS)] + [(bank, OP_ENTRY, 0, (1 << 10) | entry)]
+    return [(bank, OP_ENTRY, 0, entry)] + [(bank, OP_READ, 4 + k, words[0]) for k in range(ENTRY_WORDS)]
+
+
+class Bank:
+    def __init__(self, discard_revision=False):
+        self.discard_revision = discard_revision
+        self.engine = Engine(entries=BANK_ENTRIES)
+        self.words = [0] * 11
+        self.discard = False
+        self.status = 0
+
+    def core_reset(self):
+        self.engine.core_reset()
+        self.discard = False
+        self.status = 0
+
+    def command(self, op, addr, data):
+        data &= 0xFFFFFFFF
+        if op == OP_WRITE:
+            if addr < 10:
+                self.words[addr] = data
+            elif addr == 10:
+                self.words[10] = data & 1
+        elif op == OP_READ:
+            self.status = self.words[addr] if addr <= 10 else 0
+        elif op == OP_SWEEP:
+            # the released bank has no discard register and ignores cmd_data
+            self.discard = self.discard_revision and bool(data & 1)
+            self.engine.sweep(*self.words[:4], discard=self.discard)
+        elif data >> 10 & 1:
+            self.engine.entry_write(data & 0x3FF, self.words[4:])
+        else:
+            self.words[4:] = self.engine.entry_read(data & 0x3FF)
+
+
+class Core:
+    # the engine behind the sequencer and the eight bank command ports
+    def __init__(self, discard_revision=False):
+        self.discard_revision = discard_revision
+        self.banks = [Bank(discard_revision) for _ in range(BANKS)]
+        self.words = [0] * ENTRY_WORDS
+
+    def core_reset(self):
+        for bank in self.banks:
+            bank.core_reset()
+
+    def lookup(self, index):
+        return self.banks[index & 7].engine.lookup(index >> 3)
+
+    def accumulate(self, index, grad):
+        self.banks[index & 7].engine.accumulate(index >> 3, grad)
+
+    def run(self, code, index, words, discard=False):
+        words = list(words)
+        for bank, op, addr, data in bank_commands(code, index, words, self.discard_revision, discard):
+            for number in range(BANKS) if bank is None else [bank]:
+                self.banks[number].command(op, addr, data)
+            if op == OP_READ:
+                words = words[1:] + [self.banks[bank].status]
+        self.words = words
+        return words
 
 
 # register ring
@@ -292,9 +383,10 @@ OPERANDS = [LR, EPS, BETA1, BETA2, INDEX] + [WDATA + k for k in range(ENTRY_WORD
 
 
 class RingStation:
-    def __init__(self, engine=None, ring_id=0):
+    def __init__(self, engine=None, ring_id=0, discard_revision=False):
         self.engine = engine if engine is not None else Engine()
         self.ring_id = ring_id
+        self.discard_revision = discard_revision
         self.core_in_reset = False
         self.core_command = None
         self.ring_reset()
@@ -317,7 +409,7 @@ class RingStation:
 
     def read(self, address):
         if address == 0x000:
-            return ID_VALUE
+            return DISCARD_ID_VALUE if self.discard_revision else ID_VALUE
         if address == COMMAND:
             return self.command
         if address == STATUS:
@@ -336,14 +428,15 @@ class RingStation:
 
     def _write_command(self, data):
         code = data & 3
+        discard = self.discard_revision and code == SWEEP and bool(data & DISCARD)
         if code and self.ready:
-            self.command = code | SIGN32
-            self.core_command = (code, {address: self.registers[address] for address in OPERANDS})
+            self.command = code | (DISCARD if discard else 0) | SIGN32
+            self.core_command = (code, discard, {address: self.registers[address] for address in OPERANDS})
             self.busy = True
             self.done = False
             self.aborted = False
         else:
-            self.command &= 3
+            self.command &= 7
 
     def frame(self, frame):
         kind = (frame >> 44) & 3
@@ -360,12 +453,12 @@ class RingStation:
     def finish_command(self):
         if self.core_command is None:
             return
-        code, held = self.core_command
+        code, discard, held = self.core_command
         self.core_command = None
         index = held[INDEX] & 0x1FFF
         words = None
         if code == SWEEP:
-            self.engine.sweep(held[LR], held[EPS], held[BETA1], held[BETA2])
+            self.engine.sweep(held[LR], held[EPS], held[BETA1], held[BETA2], discard)
         elif code == ENTRY_READ:
             words = self.engine.entry_read(index)
         elif code == ENTRY_WRITE:

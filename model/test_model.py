@@ -6,8 +6,8 @@ from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lathe_model import (BF16_NAN, FP32_NAN, Engine, RingStation, add, bf16,
-                         mul, recip16, sqrt16, widen)
+from lathe_model import (BF16_NAN, ENTRY_READ, ENTRY_WRITE, FP32_NAN, OP_ENTRY, OP_SWEEP, SWEEP, Bank, Core,
+                         Engine, RingStation, add, bank_commands, bf16, mul, recip16, sqrt16, widen)
 
 
 # host float reference
@@ -303,6 +303,149 @@ def test_ring_entry_round_trip():
     assert station.write(0x001, 2) & 0x80000000
     station.finish_command()
     assert [station.read(0x018 + k) for k in range(7)] == words
+
+
+# discard revision
+
+CONSTANTS = (0x3A83126F, 0x322BCC77, 0x3DCD3F66, 0x3A833F80)
+
+
+def test_engine_discard_sweep():
+    engine = Engine()
+    start = [0x3F800000, 0xC0000000, 0x3F804000, 0x3C003D00, 0x12345678, 0x9ABCDEF0, 1]
+    engine.entry_write(9, start)
+    engine.accumulate(9, 0x7FC07F80)
+    engine.accumulate(17, 0xBF803F80)
+    engine.sweep(*CONSTANTS, discard=True)
+    assert engine.entry_read(9) == start[:4] + [0, 0, 0]
+    assert not any(engine.dirty)
+    engine.accumulate(9, 0xBF803F80)
+    assert engine.entry_read(9)[4:] == [0x3F800000, 0xBF800000, 1]
+
+    # the following sweep steps only the gradient taken after the discard sweep
+    fresh = Engine()
+    fresh.entry_write(9, start[:4] + [0, 0, 0])
+    fresh.accumulate(9, 0xBF803F80)
+    fresh.sweep(*CONSTANTS)
+    engine.sweep(*CONSTANTS)
+    assert engine.entry_read(9) == fresh.entry_read(9)
+    assert engine.entry_read(9)[:4] != start[:4]
+
+
+def test_ring_discard_command():
+    released = RingStation()
+    assert released.write(0x001, 5) == 0x80000001
+    released.finish_command()
+    assert released.read(0x001) == 0x80000001
+
+    station = RingStation(discard_revision=True)
+    assert station.read(0x000) == 0x4C470002
+    assert station.write(0x000, 0) == 0x4C470002
+    assert station.write(0x001, 5) == 0x80000005
+    assert station.write(0x001, 3) == 0x00000005
+    assert station.write(0x001, 6) == 0x00000005
+    station.finish_command()
+    assert station.read(0x001) == 0x00000005
+    assert station.write(0x001, 4) == 0x00000005
+    assert station.write(0x001, 6) == 0x80000002
+    station.finish_command()
+    assert station.write(0x001, 0xFFFFFFFF) == 0x80000003
+    station.finish_command()
+    assert station.write(0x001, 0xFFFFFFFD) == 0x80000005
+    station.set_core_reset(True)
+    assert station.read(0x002) == 0x0C
+    assert station.read(0x001) == 0x80000005
+    station.set_core_reset(False)
+    assert station.write(0x001, 1) == 0x80000001
+    station.finish_command()
+    station.ring_reset()
+    assert station.read(0x001) == 0
+
+
+def test_ring_discard_sweep():
+    station = RingStation(discard_revision=True)
+    words = [0x3F800000, 0xBF000000, 0x3D003C00, 0x3A003900, 0x40000000, 0xC0000000, 1]
+    station.write(0x008, 0x0B6E)
+    for k, word in enumerate(words):
+        station.write(0x010 + k, word)
+    station.write(0x001, 3)
+    station.finish_command()
+    for address, value in zip(range(0x004, 0x008), CONSTANTS):
+        station.write(address, value)
+    station.write(0x001, 5)
+    station.finish_command()
+    station.write(0x001, 2)
+    station.finish_command()
+    assert [station.read(0x018 + k) for k in range(7)] == words[:4] + [0, 0, 0]
+
+
+def test_sweep_word():
+    words = [0x3F800000, 0xBF000000, 0x3D003C00, 0x3A003900, 0x40000001, 0xC0000000, 1]
+    for code in (SWEEP, ENTRY_READ, ENTRY_WRITE):
+        for index in (0x0000, 0x0008, 0x1FFF, 0x0B6E):
+            released = bank_commands(code, index, words)
+            for discard in (False, True):
+                revision = bank_commands(code, index, words, True, discard and code == SWEEP)
+                assert len(revision) == len(released)
+                for old, new in zip(released, revision):
+                    if new[1] == OP_SWEEP:
+                        assert new[:3] == old[:3] and new[3] == (old[3] & ~1) | int(discard)
+                    else:
+                        assert new == old
+    entry = bank_commands(ENTRY_WRITE, 0x0B6E, words, True)[-1]
+    assert entry == (6, OP_ENTRY, 0, 0x400 | 0x16D)
+
+
+def test_bank_discard_register():
+    bank = Bank(discard_revision=True)
+    for address, value in enumerate(CONSTANTS):
+        bank.command(0, address, value)
+    entry = [0x3F800000, 0xC0000000, 0x3F804000, 0x3C003D00, 0x3F800000, 0xBF800000, 1]
+    for k, word in enumerate(entry):
+        bank.command(0, 4 + k, word)
+    bank.command(OP_ENTRY, 0, 0x400 | 0x3FF)
+    bank.command(OP_SWEEP, 0, 1)
+    assert bank.discard and bank.engine.entry_read(0x3FF) == entry[:4] + [0, 0, 0]
+    bank.engine.accumulate(0x3FF, 0x3F803F80)
+    bank.core_reset()
+    assert not bank.discard and not bank.engine.dirty[0x3FF]
+    bank.engine.accumulate(0x3FF, 0x3F803F80)
+    bank.command(OP_SWEEP, 0, 0xFFFFFFFE)
+    assert not bank.discard and bank.engine.entry_read(0x3FF)[:4] != entry[:4]
+
+    released = Bank()
+    released.engine.accumulate(5, 0x3F803F80)
+    released.command(OP_SWEEP, 0, 1)
+    assert not released.discard and released.engine.params[5] != 0
+
+
+def test_core_against_engine():
+    for revision in (False, True):
+        rng = random.Random(5 + revision)
+        core = Core(revision)
+        engine = Engine()
+        indices = [rng.randrange(8192) for _ in range(40)] + [0x0008, 0x1FF8, 0x0009]
+        for index in indices:
+            words = [rng.getrandbits(32) & 0x3FFFFFFF for _ in range(6)] + [rng.getrandbits(32)]
+            core.run(ENTRY_WRITE, index, words)
+            engine.entry_write(index, words)
+        for step in range(300):
+            index = rng.choice(indices)
+            pick = rng.randrange(10)
+            if pick < 6:
+                grad = rng.getrandbits(32) & 0x3FFF3FFF
+                core.accumulate(index, grad)
+                engine.accumulate(index, grad)
+            elif pick < 8:
+                assert core.run(ENTRY_READ, index, [0] * 7) == engine.entry_read(index)
+                assert core.lookup(index) == engine.lookup(index)
+            else:
+                discard = bool(rng.getrandbits(1))
+                held = list(CONSTANTS) + [rng.getrandbits(32), 0, 0]
+                core.run(SWEEP, index, held, discard)
+                engine.sweep(*CONSTANTS, discard=revision and discard)
+        for index in indices:
+            assert core.run(ENTRY_READ, index, [0] * 7) == engine.entry_read(index)
 
 
 def main():
