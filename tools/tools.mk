@@ -124,16 +124,18 @@ EQ_CLOCKS_lathe_bank = clk
 EQ_CLOCKS_lathe_gsu = clk ring_clk
 EQ_WALL ?= 3600
 
-# $(call equivalence_rule,LEVEL,FOLDER,NETLIST) proves NETLIST in FOLDER
+# $(call equivalence_rule,LEVEL,FOLDER,NETLIST[,RTL FILES,BUILD FOLDER]) proves NETLIST in FOLDER
+# against the RTL files (the level's own by default), with the synthesis stages of
+# BUILD FOLDER/LEVEL/synth ($(BUILD) by default)
 define equivalence_rule
-$(2)/result.txt: $(3) $$(RTL_FILES_$(1)) $(BUILD)/$(1)/synth/$(1).v \
+$(2)/result.txt: $(3) $(if $(4),$(4),$$(RTL_FILES_$(1))) $(if $(5),$(5),$(BUILD))/$(1)/synth/$(1).v \
     tools/eqcheck/job.yaml tools/eqcheck/drop_outputs.py
 	@rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$(GATESYN) ref --top $(1) $$(EQ_BOX_$(1)) $$(addprefix --lib ,$$(EQ_LIBS)) --remove-port scan_out \
-	  --threads $(THREADS) -o $$(@D)/in/reference.v --findings $$(@D)/in/findings.txt $$(RTL_FILES_$(1)) \
+	  --threads $(THREADS) -o $$(@D)/in/reference.v --findings $$(@D)/in/findings.txt $(if $(4),$(4),$$(RTL_FILES_$(1))) \
 	  > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
 	$(PYTHON) tools/eqcheck/drop_outputs.py $(1) scan_out < $(3) > $$(@D)/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
+	cp -r $(if $(5),$(5),$(BUILD))/$(1)/synth/stages $$(@D)/in/stages
 	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$$(subst $$(space),$$(comma) ,$$(EQ_CLOCKS_$(1)))|' \
 	  -e 's|@CONTROL@|$$(if $$(word 2,$$(EQ_CLOCKS_$(1))),off,on)|' \
 	  -e 's|@LIBS@|$$(subst $$(space),$$(comma) ,$$(strip $$(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
