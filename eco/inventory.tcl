@@ -133,9 +133,9 @@ proc eco_freeze {} {
 
 # After the repairs of a session (which opened with remove_fillers and
 # global_route -start_incremental): only new and resized cells move, the wires of
-# every net on a cell changed or moved since the inventory 'before' are routed
-# again, and the rows are filled.
-proc eco_route_changes {before route_layers drc_report fillers} {
+# every net on a cell changed or moved since the inventory 'before', and of the
+# nets named in extra_nets, are routed again, and the rows are filled.
+proc eco_route_changes {before route_layers drc_report fillers {extra_nets {}}} {
   set changes [eco_compare $before [eco_inventory]]
   set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes vt_swapped]]
   set held {}
@@ -159,6 +159,12 @@ proc eco_route_changes {before route_layers drc_report fillers} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
