@@ -71,6 +71,13 @@ signoff-lathe_bank-850: lathe_bank-eco
 signoff-lathe_gsu-850: lathe_gsu-eco
 	signoff run signoff/lathe_gsu_850.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu-850 $(SIGNOFF_FLAGS)
 
+# the discard revision, from the functional ECO on the 850 MHz levels
+signoff-lathe_bank-discard: lathe_bank-discard discard-src
+	signoff run signoff/lathe_bank_discard.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank-discard $(SIGNOFF_FLAGS)
+
+signoff-lathe_gsu-discard: lathe_gsu-discard discard-src
+	signoff run signoff/lathe_gsu_discard.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu-discard $(SIGNOFF_FLAGS)
+
 own-checks-850:
 	CLK_PERIOD=$(ECO_PERIOD) TIMING_EXTRA_SDC_func=eco/lathe_gsu_850.sdc $(MAKE) --no-print-directory own-checks \
 	  INSERTION_EXTRA_SDC=eco/lathe_bank_850.sdc \
@@ -97,4 +104,4 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 .PHONY: help test test-model cases ci signoff release signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
-  signoff-lathe_gsu-850 own-checks-850 handoff-clock-850
+  signoff-lathe_gsu-850 own-checks-850 handoff-clock-850 signoff-lathe_bank-discard signoff-lathe_gsu-discard

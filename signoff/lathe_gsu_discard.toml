@@ -128,8 +128,8 @@ workload = "test=workload +period_ns=1.1764"
 [frozen]
 start = "build/eco850/lathe_gsu/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = []
-reason = "the discard revision adds its registers and their logic to the routed 850 MHz layout, whose repair stages then resize and move cells; each new register is a new sink of the clock tree on a net that the tree already had"
+except = ["u_ring_station/command_discard$_SDFFE_PP0P_", "u_ring_station/held_discard$_DFFE_PP_", "u_sequencer/discard$_DFFE_PP_"]
+reason = "the discard revision adds its registers and their logic to the routed 850 MHz layout, and its repair stages then resize and move cells, so logic and placement are not kept; each register under except is a new sink of the clock tree, on the leaf net that the patched synthesis gives its clock, and adds no clock cell"
 
 # the 850 MHz target
 [[goal]]
