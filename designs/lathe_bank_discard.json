@@ -67,7 +67,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=starvation",
-      "+test=sweep_twice",
+      "+test=sweep_discard",
       "+test=arithmetic",
       "+test=adam",
       "+test=registers",
