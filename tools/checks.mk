@@ -32,14 +32,15 @@ SCAN_TRACE_lathe_gsu := --bank-order
 SCAN_SRAMS := tb/lathe_tb_monitor_pkg.sv tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 scan_bench = tests/scan/lathe_scan_shift.sv tests/scan/$(1)_scan_tb.sv
 
+# $(call scan_rule,NAME,LEVEL) checks the netlists SCAN_NETLISTS_NAME of LEVEL in $(CHECKS)/scan/NAME
 define scan_rule
-$(CHECKS)/scan/$(1)/result.txt: $$(SCAN_NETLISTS_$(1)) scripts/scan_chains.py $(call scan_bench,$(1)) $(SCAN_SRAMS) \
+$(CHECKS)/scan/$(1)/result.txt: $$(SCAN_NETLISTS_$(1)) scripts/scan_chains.py $(call scan_bench,$(2)) $(SCAN_SRAMS) \
     $(CHECK_CELLS)
 	@rm -f $$@ && mkdir -p $$(@D)
-	$(PYTHON) scripts/scan_chains.py --top $(1) $$(SCAN_TRACE_$(1)) --table $$(@D)/chains.txt --plusargs $$(@D)/chains.f \
+	$(PYTHON) scripts/scan_chains.py --top $(2) $$(SCAN_TRACE_$(2)) --table $$(@D)/chains.txt --plusargs $$(@D)/chains.f \
 	  $$(SCAN_NETLISTS_$(1)) > $$(@D)/trace.log 2>&1 || { cat $$(@D)/trace.log; exit 1; }
 	@cat $$(@D)/trace.log
-	$$(call check_sim,$(1)_scan_tb,$(call scan_bench,$(1)) $$(SCAN_NETLISTS_$(1)) $(SCAN_SRAMS),-f $$(@D)/chains.f,$$(@D)/sim.log)
+	$$(call check_sim,$(2)_scan_tb,$(call scan_bench,$(2)) $$(SCAN_NETLISTS_$(1)) $(SCAN_SRAMS),-f $$(@D)/chains.f,$$(@D)/sim.log)
 	@! grep -E 'SCAN (MISMATCH|FAIL)' $$(@D)/sim.log
 	@grep '^SCAN PASS' $$(@D)/sim.log > $$@.part || { tail -n 20 $$(@D)/sim.log; exit 1; }
 	@cat $$(@D)/chains.txt >> $$@.part && sha256sum $$(SCAN_NETLISTS_$(1)) >> $$@.part && mv $$@.part $$@
@@ -51,23 +52,25 @@ scan-$(1): $(CHECKS)/scan/$(1)/result.txt
 # The trace must fail on it, and so must the shift with the good chain table.
 scan-$(1)-cases: $(CHECKS)/scan/$(1)/result.txt
 	@mkdir -p $(CHECKS)/scan/$(1)/cases
-	awk -v pin=$$(SCAN_BREAK_$(1)) 'NR == FNR { if (/\.SI\(/ && ++seen == pin + 1) { match($$$$0, /\.SI\([^)]*\)/); \
+	awk -v pin=$$(SCAN_BREAK_$(2)) 'NR == FNR { if (/\.SI\(/ && ++seen == pin + 1) { match($$$$0, /\.SI\([^)]*\)/); \
 	  net = substr($$$$0, RSTART, RLENGTH) } next } /\.SI\(/ && ++count == pin { sub(/\.SI\([^)]*\)/, net) } 1' \
 	  $$(firstword $$(SCAN_NETLISTS_$(1))) $$(firstword $$(SCAN_NETLISTS_$(1))) > $(CHECKS)/scan/$(1)/cases/broken.v
 	@! cmp -s $$(firstword $$(SCAN_NETLISTS_$(1))) $(CHECKS)/scan/$(1)/cases/broken.v
-	@if $(PYTHON) scripts/scan_chains.py --top $(1) $$(SCAN_TRACE_$(1)) --table $(CHECKS)/scan/$(1)/cases/chains.txt \
+	@if $(PYTHON) scripts/scan_chains.py --top $(2) $$(SCAN_TRACE_$(2)) --table $(CHECKS)/scan/$(1)/cases/chains.txt \
 	  --plusargs $(CHECKS)/scan/$(1)/cases/chains.f $(CHECKS)/scan/$(1)/cases/broken.v $$(wordlist 2,9,$$(SCAN_NETLISTS_$(1))) \
 	  > $(CHECKS)/scan/$(1)/cases/trace.log 2>&1; then echo "trace passed the broken chain"; exit 1; fi
 	@echo "trace: $$$$(grep -m 1 FAIL $(CHECKS)/scan/$(1)/cases/trace.log)"
-	@if timeout $(CHECK_TIMEOUT) $(POPPY_SIM) --top $(1)_scan_tb --seed $(SIM_SEED) $(call scan_bench,$(1)) \
+	@if timeout $(CHECK_TIMEOUT) $(POPPY_SIM) --top $(2)_scan_tb --seed $(SIM_SEED) $(call scan_bench,$(2)) \
 	  $(CHECKS)/scan/$(1)/cases/broken.v $$(wordlist 2,9,$$(SCAN_NETLISTS_$(1))) $(SCAN_SRAMS) $(addprefix -v ,$(CHECK_CELLS)) \
 	  -f $(CHECKS)/scan/$(1)/chains.f > $(CHECKS)/scan/$(1)/cases/sim.log 2>&1; then echo "shift passed the broken chain"; exit 1; fi
 	@grep -q '^SCAN FAIL' $(CHECKS)/scan/$(1)/cases/sim.log || { tail -n 20 $(CHECKS)/scan/$(1)/cases/sim.log; exit 1; }
 	@echo "shift: $$$$(grep -m 1 'SCAN MISMATCH' $(CHECKS)/scan/$(1)/cases/sim.log), $$$$(grep '^SCAN FAIL' $(CHECKS)/scan/$(1)/cases/sim.log)"
+
+.PHONY: scan-$(1) scan-$(1)-cases
 endef
 SCAN_BREAK_lathe_bank ?= 1000
 SCAN_BREAK_lathe_gsu ?= 100
-$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level),$(level))))
 
 # four-state reset
 # The top starts unknown, with data and scan inputs unknown throughout. Test
@@ -77,28 +80,30 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
 RESET_TESTS := both core ring core_after ring_after
 RESET_NETLISTS ?= $(BUILD)/lathe_gsu/place.v $(BUILD)/lathe_bank/place.v
 RESET_BENCH := tests/reset/lathe_reset_monitor_pkg.sv tests/reset/lathe_reset_sram.sv tests/reset/lathe_reset_tb.sv
-RESET_DESIGN_rtl = $(RTL_FILES_lathe_gsu)
-RESET_DESIGN_netlist = $(RESET_NETLISTS)
+RESET_RTL = $(RTL_FILES_lathe_gsu)
 RESET_OPTIONS_rtl := --no-assert
 RESET_OPTIONS_netlist :=
 
+# $(call reset_rule,FOLDER,FILES VARIABLE,FORM,TEST)
 define reset_rule
-$(CHECKS)/reset/$(1)_$(2).log: $$(RESET_DESIGN_$(1)) $(RESET_BENCH) $(CHECK_CELLS)
+$(1)/$(3)_$(4).log: $$($(2)) $(RESET_BENCH) $(CHECK_CELLS)
 	@rm -f $$@ && mkdir -p $$(@D)
-	$$(call check_sim,lathe_reset_tb,$(RESET_BENCH) $$(RESET_DESIGN_$(1)),$$(RESET_OPTIONS_$(1)) +test=$(2),$$@.part)
+	$$(call check_sim,lathe_reset_tb,$(RESET_BENCH) $$($(2)),$$(RESET_OPTIONS_$(3)) +test=$(4),$$@.part)
 	@! grep -E 'RESET (MISMATCH|FAIL)|X SRAM' $$@.part
-	@grep -q '^RESET PASS $(2)$$$$' $$@.part || { tail -n 20 $$@.part; exit 1; }
+	@grep -q '^RESET PASS $(4)$$$$' $$@.part || { tail -n 20 $$@.part; exit 1; }
 	@mv $$@.part $$@
 endef
-$(foreach design,rtl netlist,$(foreach test,$(RESET_TESTS),$(eval $(call reset_rule,$(design),$(test)))))
 
-reset_logs := $(foreach design,rtl netlist,$(foreach test,$(RESET_TESTS),$(CHECKS)/reset/$(design)_$(test).log))
-
-$(CHECKS)/reset/result.txt: $(reset_logs)
-	@for log in $^; do echo "$$(basename $$log .log | tr _ ' ' | sed 's/ after/_after/'): $$(grep -m 1 ' SRAMs$$' $$log | cut -d ' ' -f 2-), pass"; done > $@.part
-	@sha256sum $(RESET_NETLISTS) >> $@.part
-	@mv $@.part $@
-	@cat $@
+# $(call reset_rules,FOLDER,RTL FILES VARIABLE,NETLISTS VARIABLE) runs every test on both forms
+define reset_rules
+$(foreach test,$(RESET_TESTS),$(eval $(call reset_rule,$(1),$(2),rtl,$(test)))$(eval $(call reset_rule,$(1),$(3),netlist,$(test))))
+$(1)/result.txt: $(foreach form,rtl netlist,$(foreach test,$(RESET_TESTS),$(1)/$(form)_$(test).log))
+	@for log in $$^; do echo "$$$$(basename $$$$log .log | tr _ ' ' | sed 's/ after/_after/'): $$$$(grep -m 1 ' SRAMs$$$$' $$$$log | cut -d ' ' -f 2-), pass"; done > $$@.part
+	@sha256sum $$($(3)) >> $$@.part
+	@mv $$@.part $$@
+	@cat $$@
+endef
+$(eval $(call reset_rules,$(CHECKS)/reset,RESET_RTL,RESET_NETLISTS))
 
 reset-xcheck: $(CHECKS)/reset/result.txt
 
@@ -123,4 +128,4 @@ $(eval $(call reset_case_rule,sram,rtl/bank/lathe_sram_256x128.sv,s/assign allow
 
 reset-xcheck-cases: reset-xcheck-case-ready reset-xcheck-case-sram
 
-.PHONY: reset-xcheck reset-xcheck-cases reset-xcheck-case-ready reset-xcheck-case-sram $(foreach level,$(LEVELS),scan-$(level) scan-$(level)-cases)
+.PHONY: reset-xcheck reset-xcheck-cases reset-xcheck-case-ready reset-xcheck-case-sram
