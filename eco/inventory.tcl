@@ -152,12 +152,14 @@ proc eco_route_changes {before route_layers drc_report fillers {extra_nets {}}} 
 
   set changes [eco_compare $before [eco_inventory]]
   set block [ord::get_db_block]
+  set rerouted {}
   foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes vt_swapped] \
       [dict get $changes moved]] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
       }
     }
   }
@@ -165,8 +167,13 @@ proc eco_route_changes {before route_layers drc_report fillers {extra_nets {}}} 
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend rerouted $name
     }
   }
+  # nets routed again, beside the router's report
+  set file [open [string map {_drc.rpt _rerouted.txt} $drc_report] w]
+  puts $file [join [lsort -unique $rerouted] \n]
+  close $file
   global_route -end_incremental
   detailed_route {*}$route_layers -output_drc $drc_report -verbose 1
   filler_placement $fillers

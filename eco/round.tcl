@@ -9,6 +9,11 @@ set stage eco
 source [file join [file dirname [info script]] session.tcl]
 source [file join $build eco_start.tcl]
 source [file join $build eco_hold.tcl]
+# a functional round's patch stage, where there was one
+set patched [file exists [file join $build eco_patch.tcl]]
+if {$patched} {
+  source [file join $build eco_patch.tcl]
+}
 
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef [file join $build hold.spef]
@@ -84,8 +89,22 @@ set summary [open [file join $reports ${stage}_round.txt] w]
 puts $summary [format "%s at %s ps, setup margin %.1f ps, hold margin %.1f ps, touch share %.1f%% of %d instances" \
   $level $::env(CLK_PERIOD) $eco_setup_margin $eco_hold_margin $touch_limit_pct $instances]
 puts $summary ""
-puts $summary [format "Hold stage, %s alone on sign-off's parasitics of the start: worst hold %+.1f ps, %d ends under %.1f ps; %d cells added and %d resized, worst %+.1f ps as the repair left it (global routes for the changed nets)." \
-  [dict get $hold_stage corner] [dict get $hold_stage worst_before] [dict get $hold_stage ends_before] \
+if {$patched} {
+  puts $summary [format "Patch stage: %d cells and %d registers added, %d compare points moved to them, %d cells that then drove nothing removed." \
+    [dict get $patch_stage cells] [dict get $patch_stage registers] [dict get $patch_stage points] \
+    [dict get $patch_stage removed]]
+  foreach place [dict get $patch_stage register_places] {
+    lassign $place register clock_net sink next distance
+    puts $summary [format "Register %s on clock net %s beside %s, ahead of %s in its scan chain." \
+      $register $clock_net $sink $next]
+  }
+  puts $summary ""
+  set hold_parasitics "the flow's extraction of the patched layout"
+} else {
+  set hold_parasitics "sign-off's parasitics of the start"
+}
+puts $summary [format "Hold stage, %s alone on %s: worst hold %+.1f ps, %d ends under %.1f ps; %d cells added and %d resized, worst %+.1f ps as the repair left it (global routes for the changed nets)." \
+  [dict get $hold_stage corner] $hold_parasitics [dict get $hold_stage worst_before] [dict get $hold_stage ends_before] \
   [dict get $hold_stage margin] [dict get $hold_stage added] [dict get $hold_stage resized] \
   [dict get $hold_stage worst_repaired]]
 puts $summary ""
@@ -95,13 +114,25 @@ puts $summary ""
 puts $summary "   * - instances"
 puts $summary "     - count"
 puts $summary "     - of the level"
-foreach {kind label} {resized resized vt_swapped "threshold voltage swapped" added "buffers added" \
-    removed removed moved moved} {
+set added_label [expr {$patched ? "cells added" : "buffers added"}]
+foreach {kind label} [list resized resized vt_swapped "threshold voltage swapped" added $added_label \
+    removed removed moved moved] {
   set count [llength [dict get $changes $kind]]
   puts $summary "   * - $label"
   puts $summary "     - $count"
   puts $summary [format "     - %.2f%%" [expr {100.0 * $count / $instances}]]
 }
+# nets routed again by the round's stages; a stage that routed nothing wrote no list
+set rerouted {}
+foreach name {eco_patch eco_hold eco} {
+  set path [file join $reports ${name}_rerouted.txt]
+  if {[file exists $path]} {
+    set file [open $path]
+    lappend rerouted {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+}
+set rerouted [lsort -unique [lsearch -all -inline -not -exact $rerouted {}]]
 puts $summary "   * - touched, each once"
 puts $summary "     - [llength $touched]"
 puts $summary [format "     - %.2f%% (share %.1f%%)" $touched_pct $touch_limit_pct]
@@ -123,8 +154,8 @@ foreach check {setup hold} {
 }
 puts $summary ""
 set added_masters [lsort -unique [lmap name [dict get $changes added] {[[[ord::get_db_block] findInst $name] getMaster] getName}]]
-puts $summary [format "SLVT share %.2f%% (%d of %d cells), router violations %d, antenna violations %d." \
-  [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}] $slvt $cells $router_violations $antenna_violations]
+puts $summary [format "SLVT share %.2f%% (%d of %d cells), router violations %d, antenna violations %d, %d nets routed again." \
+  [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}] $slvt $cells $router_violations $antenna_violations [llength $rerouted]]
 if {[llength $added_masters] > 0} {
   puts $summary "Cells added: [join $added_masters {, }]."
 }

@@ -5,6 +5,7 @@ set stage eco_start
 # router's extraction at both corners, and every instance, for the round's record
 # and its count of instances touched.
 source [file join [file dirname [info script]] session.tcl]
+file delete {*}[glob -nocomplain [file join $reports *_rerouted.txt]]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef [file join $build start.spef]
 foreach corner $corners {
