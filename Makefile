@@ -25,10 +25,14 @@ help:
 	@echo "make lathe_bank-layout   bank floorplan, grid and placement, picture and floorplan check"
 	@echo "make model         Murphi models of the handshake and the accumulate pipeline"
 	@echo "make eco           the 850 MHz revision: timing ECO rounds on the routed 820 MHz levels"
-	@echo "make views         hand-off views of both levels and both revisions in build/views"
-	@echo "make pin-order     the committed bank pin order against the floorplan and both routed LEFs"
-	@echo "make handoff-clock, handoff-clock-850   a revision's clock and supply figures for the integration notes"
-	@echo "make signoff       both revisions to GDS, the sign-off command at every level and the project's own checks"
+	@echo "make views         hand-off views of both levels and all three revisions in build/views"
+	@echo "make pin-order     the committed bank pin order against the floorplan and every revision's routed LEF"
+	@echo "make handoff-clock, handoff-clock-850, handoff-clock-discard   a revision's clock and supply figures for the integration notes"
+	@echo "make scan-lathe_bank-discard, scan-lathe_gsu-discard   scan shift through the discard revision's final netlists"
+	@echo "make reset-xcheck-discard   four-state reset of the discard revision's patched RTL and final netlists"
+	@echo "make own-checks-discard   the project's own layout checks on the discard revision's sign-off runs"
+	@echo "make sim-edges-discard    the edge checks on the patched RTL and testbench"
+	@echo "make signoff       all three revisions to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make release       make signoff under the release bars, against the figures in runs/signoff.csv"
 	@echo "make ci            the checks that CI runs"
 
@@ -51,7 +55,10 @@ ci:
 # The top's levels check reads the bank's run in $(BUILD)/signoff/lathe_bank.
 SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe_gsu reset-xcheck own-checks \
   lathe_bank-eco-equivalence lathe_gsu-eco-equivalence lathe_bank-eco-unchanged lathe_gsu-eco-unchanged \
-  signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 sim-edges views pin-order
+  signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 \
+  signoff-lathe_bank-discard signoff-lathe_gsu-discard lathe_bank-discard-equivalence lathe_gsu-discard-equivalence \
+  scan-lathe_bank-discard scan-lathe_gsu-discard reset-xcheck-discard own-checks-discard sim-edges-discard \
+  sim-edges views pin-order
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails
 # and every figure is compared with runs/signoff.csv. The command refuses --record
@@ -89,8 +96,28 @@ handoff-clock-850:
 	  HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) ARRIVAL_EXTRA_SDC=eco/lathe_gsu_850.sdc \
 	  SIGNOFF_OUT_lathe_gsu=$(BUILD)/signoff/lathe_gsu-850 LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-850
 
-# The 850 MHz revision is built by the steps that need it, after the 820 MHz runs,
-# so that a failing round does not stop the 820 MHz sign-off.
+# the discard revision's own checks, at 850 MHz on its sign-off runs
+DISCARD_SIGNOFF_lathe_bank ?= $(BUILD)/signoff/lathe_bank-discard
+DISCARD_SIGNOFF_lathe_gsu ?= $(BUILD)/signoff/lathe_gsu-discard
+
+own-checks-discard:
+	CLK_PERIOD=$(ECO_PERIOD) TIMING_EXTRA_SDC_func=eco/lathe_gsu_850.sdc $(MAKE) --no-print-directory own-checks \
+	  INSERTION_EXTRA_SDC=eco/lathe_bank_850.sdc \
+	  SIGNOFF_OUT_lathe_bank=$(DISCARD_SIGNOFF_lathe_bank) SIGNOFF_OUT_lathe_gsu=$(DISCARD_SIGNOFF_lathe_gsu) \
+	  ROUTED_BANK_DEF=$(DISCARD_BANK)/final.def LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-discard
+
+handoff-clock-discard:
+	CLK_PERIOD=$(ECO_PERIOD) $(MAKE) --no-print-directory handoff-clock HANDOFF_VIEWS=$(BUILD)/views/discard \
+	  HANDOFF_BANK_VIEWS=$(DISCARD_BANK_VIEWS) ARRIVAL_EXTRA_SDC=eco/lathe_gsu_850.sdc \
+	  SIGNOFF_OUT_lathe_gsu=$(DISCARD_SIGNOFF_lathe_gsu) LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-discard
+
+# edge checks on the patched copy, with its own checkers and SRAM models
+sim-edges-discard: discard-src
+	$(MAKE) --no-print-directory sim-edges SIM_DESIGN=designs/lathe_gsu_discard.json EDGE_OUT=$(BUILD)/sim_edges-discard \
+	  EDGE_CHECKS="$(patsubst tb/%,$(DISCARD_SRC)/tb/%,$(EDGE_CHECKS))" SIM_MODELS="$(patsubst tb/%,$(DISCARD_SRC)/tb/%,$(SIM_MODELS))"
+
+# The 850 MHz and discard revisions are built by the steps that need them, after the
+# 820 MHz runs, so that a failing round does not stop the sign-off of an earlier revision.
 signoff: lathe_bank-backend lathe_gsu-backend
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -99,9 +126,10 @@ signoff: lathe_bank-backend lathe_gsu-backend
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-# release: every level of both revisions under the release bars
+# release: every level of all three revisions under the release bars
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 .PHONY: help test test-model cases ci signoff release signoff-lathe_bank signoff-lathe_gsu signoff-lathe_bank-850 \
-  signoff-lathe_gsu-850 own-checks-850 handoff-clock-850 signoff-lathe_bank-discard signoff-lathe_gsu-discard
+  signoff-lathe_gsu-850 own-checks-850 handoff-clock-850 signoff-lathe_bank-discard signoff-lathe_gsu-discard \
+  own-checks-discard handoff-clock-discard sim-edges-discard

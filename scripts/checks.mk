@@ -151,3 +151,18 @@ handoff-clock:
 	@cat $(LAYOUT_CHECKS_OUT)/handoff_clock.txt
 
 .PHONY: handoff-clock
+
+# discard revision
+# Scan shift on its final netlists, and the four-state reset on its patched RTL and
+# final netlists, with the rules of tools/checks.mk.
+SCAN_NETLISTS_lathe_bank-discard ?= $(DISCARD_BANK)/final.v
+SCAN_NETLISTS_lathe_gsu-discard ?= $(DISCARD_GSU)/final.v $(DISCARD_BANK)/final.v
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level)-discard,$(level))))
+
+DISCARD_RESET_RTL = $(DISCARD_RTL_FILES_lathe_gsu)
+DISCARD_RESET_NETLISTS ?= $(DISCARD_GSU)/final.v $(DISCARD_BANK)/final.v
+$(eval $(call reset_rules,$(CHECKS)/reset-discard,DISCARD_RESET_RTL,DISCARD_RESET_NETLISTS))
+
+reset-xcheck-discard: $(CHECKS)/reset-discard/result.txt
+
+.PHONY: reset-xcheck-discard
