@@ -408,6 +408,30 @@ foreach entry $added_registers {
     [$inst getName] [$clock_net getName] [$sink getName] [$next getName] $port]
 }
 
+# slew, load and fanout of the patched nets, repaired as the flow repairs them, with
+# every other net held; the copied cones can hang far loads on a net of the layout
+set patch_nets [dict create]
+foreach inst [concat $added_cells [lmap entry $added_registers {lindex $entry 0}]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set patch_nets [$net getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $patch_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 # only new cells move, and every net that gained or lost a pin is routed again
 set after [eco_inventory]
 eco_route_changes $before $route_layers [file join $reports ${stage}_drc.rpt] $fillers \
