@@ -3,6 +3,7 @@
 VIEWS ?= $(BUILD)/views
 GSU_ROUTED_VIEWS ?= $(GSU_BUILD)/views_routed
 ECO_GSU_VIEWS := $(ECO_GSU)/views
+DISCARD_GSU_VIEWS := $(DISCARD_GSU)/views
 PIN_ORDER ?= doc/lathe_bank_pin_order.txt
 
 views_corners := ss tt ff
@@ -37,8 +38,12 @@ $(eval $(call gsu_finish_rules,$(GSU_ROUTED_VIEWS),$(gsu_environment),$(gsu_bank
 $(eval $(call gsu_finish_rules,$(ECO_GSU_VIEWS),$(eco_gsu_environment),$(ECO_BANK_VIEWS), \
   $(ECO_BUILD)/lathe_gsu_func_850.sdc,$(ECO_GSU),period_ps $(ECO_PERIOD)))
 
+$(eval $(call gsu_finish_rules,$(DISCARD_GSU_VIEWS),$(discard_gsu_environment),$(DISCARD_BANK_VIEWS), \
+  $(ECO_BUILD)/lathe_gsu_func_850.sdc,$(DISCARD_GSU),period_ps $(ECO_PERIOD)))
+
 lathe_gsu-routed-views: $(foreach corner,$(views_corners),$(GSU_ROUTED_VIEWS)/lathe_gsu_$(corner).lib)
 lathe_gsu-eco-views: $(foreach corner,$(views_corners),$(ECO_GSU_VIEWS)/lathe_gsu_$(corner).lib)
+lathe_gsu-discard-views: $(foreach corner,$(views_corners),$(DISCARD_GSU_VIEWS)/lathe_gsu_$(corner).lib)
 
 # constraints by mode, resolved on the routed layout
 # The port budgets count from a register that the SDC picks by its clock arrival, so
@@ -72,6 +77,14 @@ $(eval $(call views_sdc_rule,850,lathe_gsu,func,$(ECO_BUILD)/lathe_gsu_func_850.
   $(ECO_GSU),$(ECO_BANK_VIEWS),period_ps $(ECO_PERIOD)))
 $(eval $(call views_sdc_rule,850,lathe_gsu,shift,constraints/lathe_gsu_shift.sdc,$(eco_gsu_environment), \
   $(ECO_GSU),$(ECO_BANK_VIEWS),period_ps $(ECO_PERIOD)))
+$(eval $(call views_sdc_rule,discard,lathe_bank,func,$(ECO_BUILD)/lathe_bank_func_850.sdc,$(discard_bank_environment), \
+  $(DISCARD_BANK),,period_ps $(ECO_PERIOD)))
+$(eval $(call views_sdc_rule,discard,lathe_bank,shift,constraints/lathe_bank_shift.sdc,$(discard_bank_environment), \
+  $(DISCARD_BANK),,period_ps $(ECO_PERIOD)))
+$(eval $(call views_sdc_rule,discard,lathe_gsu,func,$(ECO_BUILD)/lathe_gsu_func_850.sdc,$(discard_gsu_environment), \
+  $(DISCARD_GSU),$(DISCARD_BANK_VIEWS),period_ps $(ECO_PERIOD)))
+$(eval $(call views_sdc_rule,discard,lathe_gsu,shift,constraints/lathe_gsu_shift.sdc,$(discard_gsu_environment), \
+  $(DISCARD_GSU),$(DISCARD_BANK_VIEWS),period_ps $(ECO_PERIOD)))
 
 # hand-off folders, one a revision
 # $(call views_level,REVISION,LEVEL,LAYOUT,ABSTRACTS)
@@ -89,21 +102,24 @@ $(eval $(call views_level,820,lathe_bank,$(BANK_BUILD),$(BANK_ROUTED_VIEWS)))
 $(eval $(call views_level,820,lathe_gsu,$(GSU_BUILD),$(GSU_ROUTED_VIEWS)))
 $(eval $(call views_level,850,lathe_bank,$(ECO_BANK),$(ECO_BANK_VIEWS)))
 $(eval $(call views_level,850,lathe_gsu,$(ECO_GSU),$(ECO_GSU_VIEWS)))
+$(eval $(call views_level,discard,lathe_bank,$(DISCARD_BANK),$(DISCARD_BANK_VIEWS)))
+$(eval $(call views_level,discard,lathe_gsu,$(DISCARD_GSU),$(DISCARD_GSU_VIEWS)))
 
-$(filter-out %.sdc,$(views_820) $(views_850)):
+$(filter-out %.sdc,$(views_820) $(views_850) $(views_discard)):
 	@mkdir -p $(@D)
 	cp $< $@
 
 views-820: $(views_820)
 views-850: $(views_850)
-views: views-820 views-850
-	@du -b $(views_820) $(views_850) | sed 's|$(VIEWS)/||'
+views-discard: $(views_discard)
+views: views-820 views-850 views-discard
+	@du -b $(views_820) $(views_850) $(views_discard) | sed 's|$(VIEWS)/||'
 
-# bank pin order against the floorplan's list and the routed abstracts of both revisions
+# bank pin order against the floorplan's list and the routed abstracts of every revision
 # Each LEF is turned into the committed file's lines: the edge that a pin's first shape
 # touches, its layer, its place counted along the edge as pins.tcl counts it, and the
 # shape's center in um.
-PIN_ORDER_LEFS ?= $(BANK_ROUTED_VIEWS)/lathe_bank.lef $(ECO_BANK_VIEWS)/lathe_bank.lef
+PIN_ORDER_LEFS ?= $(BANK_ROUTED_VIEWS)/lathe_bank.lef $(ECO_BANK_VIEWS)/lathe_bank.lef $(DISCARD_BANK_VIEWS)/lathe_bank.lef
 
 
 $(BANK_BUILD)/pin_order.txt: $(BANK_BUILD)/floorplan.odb
@@ -150,4 +166,5 @@ pin-order-cases: $(BANK_ROUTED_VIEWS)/lathe_bank.lef
 	    || { echo "pin-order failed the case $$lef for another reason, see $$log"; exit 1; }; \
 	done
 
-.PHONY: views-force views views-820 views-850 lathe_gsu-routed-views lathe_gsu-eco-views pin-order pin-order-cases
+.PHONY: views-force views views-820 views-850 views-discard lathe_gsu-routed-views lathe_gsu-eco-views lathe_gsu-discard-views \
+  pin-order pin-order-cases
