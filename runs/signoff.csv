@@ -33,6 +33,23 @@ lathe_bank-850,setup_slack_ns,0.09784
 lathe_bank-850,synth_cells,20066
 lathe_bank-850,timed_endpoints,15948
 lathe_bank-850,wire_length_um,205563
+lathe_bank-discard,bench_accumulates_per_100_cycles,400
+lathe_bank-discard,bench_lookup_latency_max_cycles,9
+lathe_bank-discard,bench_lookup_latency_min_cycles,9
+lathe_bank-discard,bench_lookups_per_100_cycles,800
+lathe_bank-discard,bench_sweep_entries_per_100_cycles,50
+lathe_bank-discard,cell_area_um2,3217.56
+lathe_bank-discard,core_area_um2,21692.2
+lathe_bank-discard,die_area_um2,22350.6
+lathe_bank-discard,excepted_endpoints,0
+lathe_bank-discard,exceptions,2
+lathe_bank-discard,hold_slack_ns,0.014506
+lathe_bank-discard,period_ns,1.1764
+lathe_bank-discard,power_mw,43.0398
+lathe_bank-discard,setup_slack_ns,0.099123
+lathe_bank-discard,synth_cells,20194
+lathe_bank-discard,timed_endpoints,15952
+lathe_bank-discard,wire_length_um,209453
 lathe_gsu,bench_accumulates_per_100_cycles,400
 lathe_gsu,bench_lookup_latency_max_cycles,9
 lathe_gsu,bench_lookup_latency_min_cycles,9
