@@ -88,3 +88,22 @@ lathe_gsu-850,setup_slack_ns,0.195336
 lathe_gsu-850,synth_cells,12831
 lathe_gsu-850,timed_endpoints,20478
 lathe_gsu-850,wire_length_um,412282
+lathe_gsu-discard,bench_accumulates_per_100_cycles,400
+lathe_gsu-discard,bench_lookup_latency_max_cycles,9
+lathe_gsu-discard,bench_lookup_latency_min_cycles,9
+lathe_gsu-discard,bench_lookups_per_100_cycles,800
+lathe_gsu-discard,bench_sweep_entries_per_100_cycles,50
+lathe_gsu-discard,cell_area_um2,3161.22
+lathe_gsu-discard,core_area_um2,236598
+lathe_gsu-discard,die_area_um2,238714
+lathe_gsu-discard,excepted_endpoints,1880
+lathe_gsu-discard,exceptions,22
+lathe_gsu-discard,hold_slack_ns,0.012768
+lathe_gsu-discard,lookup_latency_spread_cycles,0
+lathe_gsu-discard,max_delays_ns,11.1764
+lathe_gsu-discard,period_ns,1.1764
+lathe_gsu-discard,power_mw,351.151
+lathe_gsu-discard,setup_slack_ns,0.186431
+lathe_gsu-discard,synth_cells,12881
+lathe_gsu-discard,timed_endpoints,20490
+lathe_gsu-discard,wire_length_um,416191
