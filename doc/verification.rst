@@ -301,3 +301,78 @@ arrival file with a clock misnamed) and on an FF model without ring hold
 checks (seen on a copy with ``hold_rising`` renamed). On run release-3's
 build they gave the 820 MHz figures that the integration notes then held,
 and on run release-4's build the ring's limit of 39 ps that the notes gave.
+
+Discard revision
+----------------
+
+The discard revision is checked by the rules above on its own files: the
+final netlists of its rounds (``build/discard/LEVEL/final.v``), the patched
+copy of the RTL and testbench that ``make discard-src`` writes, and its
+sign-off runs. ``make signoff`` runs these targets after the revision's
+sign-off runs and equivalence proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``make scan-lathe_bank-discard``, ``make scan-lathe_gsu-discard``
+     - scan shift through every chain of the final netlists, the top with the
+       discard bank's final netlist in its eight bank instances
+   * - ``make reset-xcheck-discard``
+     - the five four-state reset tests on the patched RTL and on the final
+       top and bank netlists
+   * - ``make sim-edges-discard``
+     - the edge checkers of the patched copy in the ``workload``,
+       ``random +seed=1`` and ``sweep_reset`` runs of the discard design
+       description
+   * - ``make own-checks-discard``
+     - SLVT share, bank utilization and channels, static IR drop, flat
+       timing, insertion delay and clock spread at 850 MHz with the 850 MHz
+       constraints, on the revision's sign-off runs and routed bank
+   * - ``make views``, ``make pin-order``
+     - hand-off views in ``build/views/discard``, and the bank pin order in
+       the discard bank's abstract
+
+The chain lengths come from the trace of each netlist, as for the placed
+netlists. On the discard rounds built at commit 73a530f the scan, reset and
+edge targets passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops per chain
+     - against the 850 MHz final netlist
+   * - lathe_bank
+     - 1,757 and 1,756, 3,516 bits compared per chain
+     - chain 0 gains the bank's ``discard`` register
+   * - lathe_gsu
+     - 3,968 (chains 0 and 2 to 5 and 7), 3,963 (chain 1), 3,969 (chain 6),
+       941 (chain 8), 7,940 bits compared per chain
+     - chains 0 to 7 gain the register of their bank, chain 6 the
+       sequencer's ``discard`` and chain 8 ``command_discard`` and
+       ``held_discard``
+
+All ten reset runs and all three edge runs (120 checkers) passed. The bad
+inputs of the released targets fail here too: the broken-chain copies
+(``make scan-LEVEL-discard-cases``) with 3,045 mismatches at the bank and
+4,038 at the top, a copy of the top's final netlist with one lane's
+``req_ready`` register fed an unknown value, and a patched copy with the
+clock of dirty-flag group 9 inverted. A copy of the bank's final netlist with
+an unknown value at the ``discard`` register's D input passed the reset
+check. The register gates only the parameter SRAM writes of a sweep, and
+every sweep loads it before these writes, so its reset value reaches neither
+an SRAM enable nor a port.
+
+On the same build, ``make own-checks-discard`` passed on the bank's whole
+sign-off run and on a top run of sign-off's ``parasitics``, ``power``, ``ir``
+and ``slack`` checks alone, because the top's whole run had not been made
+yet. It gave an SLVT share of 1.12% at the bank and 2.10% at the top, a bank
+utilization of 54.16%, a static drop over both levels of 1.917% on VDD and
+1.671% on VSS, a worst flat setup slack of 99.1 ps (func at SS) and hold
+slack of 12.8 ps (func at FF), a bank insertion delay of 189.9 ps, and a mean
+difference between the banks' clock arrival and that of the top's registers
+of -7.3 ps at SS and +5.9 ps at FF. ``make pin-order`` found the 162 pins of
+the committed order in the discard bank's abstract, and ``make
+handoff-clock-discard`` ran on the discard views and the same top run.
