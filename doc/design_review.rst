@@ -226,7 +226,7 @@ Discard revision
 ----------------
 
 These findings concern the discard revision (specification, section Discard
-revision). None of the tests and runs in the last column has been made yet.
+revision). The results in the last column are from run discard-1.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,10 @@ revision). None of the tests and runs in the last column has been made yet.
      - Equivalence proof of each discard level's final netlist against its
        patched RTL. Sign-off crossings of ``lathe_gsu-discard``. Scan shift
        simulation of both discard levels. Discard cases of the patched
-       testbench, in which a discard sweep writes no parameter. Not run yet.
+       testbench, in which a discard sweep writes no parameter. Both proofs
+       EQUIVALENT, crossings passed, every bench run passed at both discard
+       levels, and the scan shift passed through every chain. Each register took its synthesized clock: the held bit the
+       held set's gate, the bank's register a leaf of ``clk``.
    * - D2
      - The ``frozen`` check kept placement, but the 850 MHz repair stages
        move the cells that they resize (7 in the bank's round of run
@@ -263,8 +266,9 @@ revision). None of the tests and runs in the last column has been made yet.
        the 850 MHz configurations do, and lists each new flop under
        ``except``. The round's record lists the moved and removed cells.
      - Sign-off ``frozen`` of ``lathe_bank-discard`` and
-       ``lathe_gsu-discard`` and the record of each level's round. Not run
-       yet.
+       ``lathe_gsu-discard`` and the record of each level's round. Both
+       passed; the bank's round moved 1 cell and removed 24, the top's moved
+       none and removed 55.
    * - D3
      - The hold stage needs sign-off's FF parasitics of the same layout,
        which do not exist for the patched layout. The router's extraction
@@ -275,8 +279,9 @@ revision). None of the tests and runs in the last column has been made yet.
        way sign-off extracts it, and the hold stage and its parasitics match
        check read that extraction.
      - Hold at FF by sign-off at ``lathe_bank-discard`` and
-       ``lathe_gsu-discard``, func and shift, against the 12 ps aim. Not run
-       yet.
+       ``lathe_gsu-discard``, func and shift, against the 12 ps aim. Bank
+       +14.5 ps, top +12.8 ps. The hold stage found no end under 12 ps on the
+       patched DEF's extraction, so no hold buffer was added.
    * - D4
      - Driving ``cmd_data[0]`` with the held bit on the sweep word and with
        0 on every other word would zero that bit in every word write and
@@ -286,8 +291,8 @@ revision). None of the tests and runs in the last column has been made yet.
      - Only the sweep word (``cmd_op`` 2) carries the held bit in
        ``cmd_data[0]``. Every other command word is unchanged.
      - Discard cases of the patched testbench: entry writes with the dirty
-       flag set and entries with index bit 3 set, on the discard revision.
-       Not run yet.
+       flag set and entries with index bit 3 set, on the discard revision
+       (``+test=registers``). Passed.
    * - D5
      - A held bit named outside the crossing list is an unlisted crossing,
        and the constraint exception of the held set covers only
@@ -295,4 +300,4 @@ revision). None of the tests and runs in the last column has been made yet.
      - minor
      - The bit is named ``held_discard`` and added to the held set's
        qualified crossing entry.
-     - Sign-off crossings of ``lathe_gsu-discard``. Not run yet.
+     - Sign-off crossings of ``lathe_gsu-discard``. Passed.

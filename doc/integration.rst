@@ -502,8 +502,8 @@ Discard revision
 ----------------
 
 The discard revision is the 850 MHz revision with a discard sweep added by a
-functional ECO (specification, section Discard revision). It is not part of
-release 1.1. Software can tell it by its ID, 0x4C470002, where the 820 MHz
+functional ECO (specification, section Discard revision). Software can tell
+it by its ID, 0x4C470002, where the 820 MHz
 and 850 MHz revisions read 0x4C470001.
 
 When the loss-scale check finds a non-finite gradient, software writes
@@ -525,9 +525,58 @@ are given in the Lathe-GSU interface, section Discard revision.
 Clock and supply figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not measured yet. The revision's insertion delays, reference arrivals, bank
-register arrivals, scan chain lengths, supply current and static drop will be
-given here from its runs. The 850 MHz figures above do not stand for it,
-because its layouts add flops, cells and wires. Its outline, pins and pin
-order are to be those of the 850 MHz revision, which sign-off's ``frozen``
-check of each discard level will compare.
+The figures are from the discard revision's layouts in run discard-1 (``make
+handoff-clock-discard``, ``make own-checks-discard`` and ``make
+scan-lathe_gsu-discard`` on its sign-off runs). Its outline, pins and pin
+order are those of the 850 MHz revision, as sign-off's ``frozen`` check of
+each level found, and the bank's LEF is byte for byte the 850 MHz one.
+
+.. list-table:: Discard revision against the 850 MHz revision, run discard-1
+   :header-rows: 1
+
+   * - figure
+     - discard revision
+     - 850 MHz revision (run release-4)
+   * - engine ``clk`` insertion, SS min / max (20 ps edge)
+     - 384.8 / 469.8 ps
+     - 384.8 / 469.6 ps
+   * - mean arrival at the reference registers, ``clk`` / ``ring_clk``, SS
+     - 457.0 / 122.1 ps
+     - 456.8 / 122.0 ps
+   * - the same at FF
+     - 313.6 / 76.4 ps
+     - 313.5 / 76.3 ps
+   * - bank register arrival from the bank's pin, SS mean / latest
+     - 154.9 / 178.9 ps
+     - 154.8 / 179.0 ps
+   * - bank insertion delay, latest at SS with the BUFx4 driver
+     - 189.9 ps
+     - 190.0 ps
+   * - ``ring_clk`` hold limit between neighbours
+     - 39.3 ps
+     - 39.3 ps
+   * - engine power at SS, current per rail
+     - 351.2 mW, 557.4 mA
+     - 351.1 mW, 557.3 mA
+   * - static IR drop, bank + top, VDD / VSS
+     - 1.917% / 1.671%
+     - 1.916% / 1.671%
+
+The discard revision adds one flop to the first chain of every bank (1,757
+and 1,756 flops), so each of the engine's chains 0 to 7 is one flop longer.
+Chain 6 also takes ``u_sequencer/discard`` and chain 8 takes
+``command_discard`` and ``held_discard``.
+
+.. list-table:: Engine scan chains of the discard revision
+   :header-rows: 1
+
+   * - chain
+     - flops
+   * - 0, 2 to 5, 7
+     - 3,968 each
+   * - 1
+     - 3,963
+   * - 6
+     - 3,969
+   * - 8
+     - 941

@@ -1073,33 +1073,53 @@ Implementation
 
 ``make discard-src`` applies the patches to a copy of the RTL and testbench,
 and ``make discard-synth`` synthesizes the patched RTL of both levels with the
-frozen flow's settings. The registers whose fan-in changed are found by name
-against the 850 MHz netlist of the level, since register names match between
-two syntheses and gate and net names do not. Their cones, and the gates that
-now read them, are copied into the routed 850 MHz database of the level.
+frozen flow's settings. ``make lathe_bank-discard`` and ``make
+lathe_gsu-discard`` then run the round of each level on its routed 850 MHz
+database, the top on the views of the discard bank.
 
-Each new flop keeps the clock net that the patched synthesis gives it and is
-placed within reach of that net's sinks, in its own domain. A new flop must
-not be placed by its loads, because placement then gives it its neighbours'
-clock and scan chain. The held bit's load lies in the core, so a flop placed
+The plan (``eco/discard_plan.py``) compares the frozen and the patched
+synthesis of the level. Synthesis restructures cones whose function did not
+change, so the cones are compared by value and not by structure. Both
+netlists are simulated from the same values at register outputs, macro
+outputs and input ports, 65,536 patterns, each pattern with its own
+probability of a one so that wide AND and OR terms are met. A register, clock
+gate or macro input whose value differs in any pattern has changed, and so
+has every input of a new register. Register and macro names are the same in
+both syntheses and in the layout. The patched cone of each changed input is
+copied back to the first net that the routed layout already drives with the
+same function. That function is compared over every assignment of its
+leaves, at most 20 of them, since random patterns alone once matched a net
+that lacked the accept term of a COMMAND write. A change that the patterns
+miss would show in the proof below.
+
+The patch stage (``eco/patch.tcl``) adds the copied cells and the new
+registers, moves each changed input to its new driver and removes the cells
+that then drive nothing. A new cell is placed at the middle of the cells it
+connects to, and only new cells move in legalization.
+
+Each new flop keeps the clock net that the patched synthesis gives it. Its
+clock source (a clock gate's output or a clock port) is followed through the
+clock tree's buffers, and the flop goes on the leaf net whose register lies
+nearest the middle of its data connections, beside that register. A new flop
+must not be placed by its loads alone, because it would then take its
+neighbours' clock. The held bit's load lies in the core, so a flop placed
 there would be clocked by ``clk`` and sample ring data unsynchronized. The
 bank's discard register drives the parameter SRAM enables, and a flop placed
 by the SRAMs would sit on the lookup's gated clock and never load during a
-sweep. Every new
-flop is a scan flop and joins the nearest chain of its own domain, chain 8
-for a ring register.
+sweep. Every new flop is a scan flop and is inserted ahead of the nearest
+scan flop of its own clock domain, with that flop's scan enable. A ring
+register therefore joins chain 8.
 
-Other new cells are placed in free sites next to their loads with every other
-cell fixed, and only the changed nets are routed again. The hold stage of the
-850 MHz rounds reads the parasitics of the 820 MHz sign-off run, which do not
-exist for the patched layout, and the router's own extraction reads hold up to
-7 ps high against the 12 ps aim. The patched DEF is therefore extracted by the
-flow's extraction script (``flow/common/extract.tcl``), the way sign-off
-extracts it, and the 850 MHz round's hold and setup stages run on that
-extraction, with the parasitics match check pointed at the patched DEF. The
-new paths from the bank's discard register to the parameter SRAM write
-enables are expected to need hold buffers. Fill, GDS and the hand-off views
-follow, and the top is built on the views of the discard bank.
+The copied cones can hang distant loads on a net of the layout, so the patch
+stage repairs slew, load and fanout on the nets of the new cells, with every
+other net held, as the flow does. Only nets that gained or lost a pin are
+routed again. The hold stage of the 850 MHz rounds reads the parasitics of
+the 820 MHz sign-off run, which do not exist for the patched layout, and the
+router's own extraction reads hold up to 7 ps high against the 12 ps aim. The
+patched DEF is therefore extracted by the flow's extraction script
+(``flow/common/extract.tcl``), the way sign-off extracts it, and the 850 MHz
+round's hold and setup stages run on it, with the parasitics match check
+pointed at the patched DEF. Fill, GDS and the hand-off views follow.
 
 Each level's final netlist is proved equivalent to its patched RTL with
 ``scan_en`` held at 0 and the scan outputs removed from both sides, the top

@@ -235,3 +235,16 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 3,215, top 3,155 (sign-off cell area)
      - `Release run of release 1.1 <release-4.rst>`_
+   * - discard-1
+     - both, discard revision
+     - functional ECO on the routed 850 MHz levels, commit 73a530f: patch,
+       hold and setup stages, GDS and views; both proofs EQUIVALENT;
+       SIGNOFF PASS at ``lathe_bank-discard`` (30 checks) and
+       ``lathe_gsu-discard`` (31 checks) in the working build
+     - 0 (worst slack: bank +99.1, top +186.4)
+     - 0
+     - at FF: bank +14.5, top +12.8
+     - 0
+     - 0
+     - bank 3,218, top 3,161 (sign-off cell area); touched bank 61, top 177
+     - `Discard revision: functional ECO <discard-1.rst>`_
