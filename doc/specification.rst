@@ -1118,8 +1118,9 @@ the 820 MHz sign-off run, which do not exist for the patched layout, and the
 router's own extraction reads hold up to 7 ps high against the 12 ps aim. The
 patched DEF is therefore extracted by the flow's extraction script
 (``flow/common/extract.tcl``), the way sign-off extracts it, and the 850 MHz
-round's hold and setup stages run on it, with the parasitics match check
-pointed at the patched DEF. Fill, GDS and the hand-off views follow.
+round's hold stage runs on it, with the parasitics match check pointed at the
+patched DEF. The round's setup stage follows on the router's extraction, as in
+the 850 MHz rounds. Fill, GDS and the hand-off views follow.
 
 Each level's final netlist is proved equivalent to its patched RTL with
 ``scan_en`` held at 0 and the scan outputs removed from both sides, the top

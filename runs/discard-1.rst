@@ -146,6 +146,19 @@ the flop beside it in that flop's chain:
      - ``clknet_leaf_1_u_sequencer__0011_`` (word gate)
      - ``u_sequencer/words[184]``
 
+The moved and removed cells (``build/discard/LEVEL/reports/eco_touched.txt``,
+written by every round): in the bank, one resized flop moved
+(``gen_adam[0].u_adam_lane/update_10[23]``) and the 24 removed cells are
+all of ``u_memory``, the old enable cones of the parameter SRAMs. In the top,
+nothing moved, and of the 55 removed cells 40 are of ``u_ring_station``
+(the old response mux), 8 are one cell of each ``u_request_stage1``, 6 are
+repair buffers and one is a top-level gate on those paths.
+
+The setup stage extracts with the router's own extraction, as the 850 MHz
+rounds do; only the hold stage reads the flow's extraction of the patched
+DEF. The bank's setup repair took +53.8 to +90.8 ps there, and sign-off
+reads +99.1 ps. The top needed no setup repair.
+
 No hold buffer was needed: the discard register to parameter SRAM paths of
 the bank have +14.5 ps or more at FF by the flow's extraction.
 
