@@ -248,3 +248,19 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 3,218, top 3,161 (sign-off cell area); touched bank 61, top 177
      - `Discard revision: functional ECO <discard-1.rst>`_
+   * - release-5
+     - both, three revisions
+     - ``make release`` from a clean checkout of commit 2438b75, 180 min;
+       SIGNOFF PASS at five levels, the 850 MHz top failed only its open
+       ``frozen`` row (``make lathe_gsu-eco-unchanged`` passed); every own
+       check and proof passed; release 1.2
+     - 0 (worst slack: 820 MHz bank +99.8, top +220.4; 850 MHz bank +97.8,
+       top +194.5; discard bank +99.1, top +186.4)
+     - 0
+     - at FF: 820 MHz top +13.0, bank +14.8; 850 MHz top +13.0, bank +14.6;
+       discard top +12.8, bank +14.5
+     - 0
+     - 0
+     - bank 3,215, top 3,155; discard bank 3,218, top 3,161 (sign-off cell
+       area)
+     - `Release run of release 1.2 <release-5.rst>`_
