@@ -527,7 +527,9 @@ Clock and supply figures
 
 The figures are from the discard revision's layouts in run discard-1 (``make
 handoff-clock-discard``, ``make own-checks-discard`` and ``make
-scan-lathe_gsu-discard`` on its sign-off runs). Its outline, pins and pin
+scan-lathe_gsu-discard`` on its sign-off runs). Run release-5, the release
+run of release 1.2, built the same layouts byte for byte and printed the same
+own-check figures. Its outline, pins and pin
 order are those of the 850 MHz revision, as sign-off's ``frozen`` check of
 each level found, and the bank's LEF is byte for byte the 850 MHz one.
 
