@@ -105,11 +105,11 @@ Mutants: every bank 30 of 30 and 20 of 20 in control; every top 29 of 30
 Own checks
 ----------
 
-All passed. For the discard revision:
+All passed. Both discard levels' final netlists proved EQUIVALENT to the
+patched RTL. The own checks of the discard revision printed:
 
 .. code-block:: text
 
-   EQUIVALENT (exit 0)    lathe_bank-discard and lathe_gsu-discard against the patched RTL
    SCAN PASS 2 chains, 52.7 us of shift
    SCAN PASS 9 chains, 119.1 us of shift
    netlist ring_after: core 619 edges, reset N = 1 M = 65, ring 75 edges, reset N = 39 M = 47, 64 SRAMs, pass
