@@ -13,6 +13,7 @@ include flow/lathe_gsu/flow.mk
 include flow/lathe_gsu/backend.mk
 include eco/eco.mk
 include eco/discard.mk
+include two_lanes/two_lanes.mk
 include flow/views.mk
 include model/murphi/model.mk
 include scripts/checks.mk
