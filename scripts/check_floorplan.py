@@ -39,6 +39,8 @@ def parse_arguments():
     parser.add_argument("--band", type=float, default=84.3, help="height of the SRAM band in um")
     parser.add_argument("--free", type=float, default=5.0, help="least free height above and below the band in um")
     parser.add_argument("--chains", type=int, default=2)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1,
+                        help="Adam lanes: 2 puts an accumulator column at each end of the band")
     return parser.parse_args()
 
 
@@ -110,10 +112,38 @@ def check_srams(block, args, dbu, findings):
         columns.setdefault(inst.getBBox().xMin(), []).append(inst)
     order = [columns[x] for x in sorted(columns)]
     kinds = [{inst.getMaster().getName() for inst in column} for column in order]
+    if args.lanes == 2:
+        return check_two_lane_columns(order, kinds, srams, args, dbu, findings, bottom, top)
     if kinds != [{ACCUMULATOR_SRAM}] * 2 + [{PARAMETER_SRAM}] * 4:
         findings.append(f"SRAM columns west to east are {[sorted(kind) for kind in kinds]}")
         return srams
     for index in range(0, len(order), 2):
+        west, east = order[index], order[index + 1]
+        if any(inst.getOrient() != "R0" for inst in west) or any(inst.getOrient() != "MY" for inst in east):
+            findings.append(f"SRAM pair {[inst.getName() for inst in west + east]} does not face outward (R0 west, MY east)")
+        gap = (east[0].getBBox().xMin() - west[0].getBBox().xMax()) / dbu
+        if gap > 2 * args.halo:
+            findings.append(f"SRAM pair {west[0].getName()} and {east[0].getName()} is {gap:.2f} um apart, not back to back")
+    print(f"SRAMs: {len(srams)} in a band from {bottom:.2f} to {top:.2f} um")
+    return srams
+
+
+def check_two_lane_columns(order, kinds, srams, args, dbu, findings, bottom, top):
+    # accumulators of one lane, two parameter pairs back to back with pins outward, the other lane's accumulators
+    if kinds != [{ACCUMULATOR_SRAM}] + [{PARAMETER_SRAM}] * 4 + [{ACCUMULATOR_SRAM}]:
+        findings.append(f"SRAM columns west to east are {[sorted(kind) for kind in kinds]}")
+        return srams
+    lanes = [order[0] + order[1] + order[2], order[3] + order[4] + order[5]]
+    for lane, pairs in zip(lanes, ({0, 2}, {1, 3})):
+        found = set()
+        for inst in lane:
+            match = re.search(r"gen_pair\\?\[(\d)\\?\]", inst.getName())
+            found.add(int(match.group(1)) if match else None)
+        if found != pairs:
+            findings.append(f"the SRAMs of pairs {sorted(pairs)} are not on one side of the lookup channel: {sorted(inst.getName() for inst in lane)}")
+    if any(inst.getOrient() != "MY" for inst in order[0]) or any(inst.getOrient() != "R0" for inst in order[-1]):
+        findings.append("the accumulator columns do not face the lanes' channels (MY west, R0 east)")
+    for index in (1, 3):
         west, east = order[index], order[index + 1]
         if any(inst.getOrient() != "R0" for inst in west) or any(inst.getOrient() != "MY" for inst in east):
             findings.append(f"SRAM pair {[inst.getName() for inst in west + east]} does not face outward (R0 west, MY east)")

@@ -5,8 +5,9 @@ BANK_SDC ?= constraints/lathe_bank_func.sdc
 OPENROAD ?= openroad
 
 bank_flow := flow/lathe_bank
-bank_common := $(bank_flow)/settings.tcl flow/common/libraries.tcl
-bank_floorplan_inputs := $(bank_flow)/floorplan.tcl $(bank_flow)/pins.tcl flow/common/scan_swap.tcl \
+# A derivative adds its own settings files (BANK_DERIVATIVE_FILES).
+bank_common := $(bank_flow)/settings.tcl flow/common/libraries.tcl $(BANK_DERIVATIVE_FILES)
+bank_floorplan_inputs := $(bank_flow)/floorplan.tcl $(bank_flow)/band.tcl $(bank_flow)/pins.tcl flow/common/scan_swap.tcl \
   $(bank_common) $(BANK_NETLIST)
 bank_pdn_inputs := $(bank_flow)/pdn.tcl $(bank_common) $(BANK_BUILD)/floorplan.odb
 bank_place_inputs := $(bank_flow)/place.tcl $(bank_common) flow/common/constraints.tcl \
@@ -36,9 +37,9 @@ $(BANK_BUILD)/placed.png: $(BANK_BUILD)/place.odb flow/common/image.tcl
 	  $(bank_environment) $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(BANK_BUILD)/image.log 2>&1 \
 	  || { tail -n 20 $(BANK_BUILD)/image.log; exit 1; }
 
-# floorplan and scan targets on the placed bank
+# floorplan and scan targets on the placed bank (BANK_FLOORPLAN_CHECK: a derivative's options)
 $(BANK_BUILD)/check_floorplan.txt: $(BANK_BUILD)/place.odb scripts/check_floorplan.py
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BANK_BUILD)/place.def > $@.part 2>&1 \
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BANK_BUILD)/place.def $(BANK_FLOORPLAN_CHECK) > $@.part 2>&1 \
 	  || { grep -v '^\[' $@.part; exit 1; }
 	@mv $@.part $@
 	@grep -v '^\[' $@

@@ -53,6 +53,7 @@ set core_margin 1.08
 set band_height 84.27
 # shares of the width beside the srams; the east strip takes the rest
 set channel_shares {west 0.40 adam 0.36 lookup 0.12}
+set band_script [file join $root flow $design band.tcl]
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -104,3 +105,8 @@ set wns_limit -61
 # the 850 MHz rounds, and 1 ps for the wires of the nets that the repair changes, which
 # are routed after it.
 set route_hold_margin 13
+
+# A derivative's sizes and files, read last so that they replace the ones above.
+if {[info exists ::env(BANK_DERIVATIVE_SETTINGS)]} {
+  source $::env(BANK_DERIVATIVE_SETTINGS)
+}

@@ -9,7 +9,8 @@ gsu_bank_views := $(if $(filter placed,$(GSU_BANK_VIEWS)),$(BANK_VIEWS),$(BANK_R
 OPENROAD ?= openroad
 
 gsu_flow := flow/lathe_gsu
-gsu_common := $(gsu_flow)/settings.tcl flow/common/libraries.tcl
+# A derivative adds its own settings files (GSU_DERIVATIVE_FILES).
+gsu_common := $(gsu_flow)/settings.tcl flow/common/libraries.tcl $(GSU_DERIVATIVE_FILES)
 gsu_views := $(gsu_bank_views)/lathe_bank.lef $(gsu_bank_views)/lathe_bank_ss.lib $(gsu_bank_views)/lathe_bank_ff.lib \
   $(gsu_bank_views)/lathe_bank_ss_clock.txt $(gsu_bank_views)/lathe_bank_ff_clock.txt
 gsu_floorplan_inputs := $(gsu_flow)/floorplan.tcl $(gsu_flow)/pins.tcl flow/common/scan_swap.tcl \

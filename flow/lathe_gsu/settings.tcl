@@ -128,3 +128,8 @@ set hold_margin_extracted 6
 # the 850 MHz rounds, and 1 ps for the wires of the nets that the repair changes, which
 # are routed after it.
 set route_hold_margin 13
+
+# A derivative's sizes and files, read last so that they replace the ones above.
+if {[info exists ::env(GSU_DERIVATIVE_SETTINGS)]} {
+  source $::env(GSU_DERIVATIVE_SETTINGS)
+}
