@@ -8,7 +8,8 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lathe_model import Engine, accumulate, adam_entry, add, bf16, join_param, widen
+from lathe_model import (BANK_ENTRIES, Engine, accumulate, adam_entry, add, bf16, join_param, lane_of, sweep_busy,
+                         sweep_length, sweep_timing, widen)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -328,6 +329,58 @@ def collision_cases(rng):
     return lines
 
 
+# two-lane sweeps
+# one bank's dirty set a line, with the lane counts, each lane's first and last entry
+# and the sweep's timing by the model. The lines marked rule have clean groups before
+# or between a lane's dirty entries, where the length formula does not apply.
+
+NO_ENTRY = 0xFFFF
+TWO_LANES_SEED = 0x2A7E
+
+
+def two_lane_sets():
+    rng = random.Random(TWO_LANES_SEED)
+    pool = [[entry for entry in range(BANK_ENTRIES) if lane_of(entry) == lane] for lane in range(2)]
+
+    def split(n0, n1):
+        return rng.sample(pool[0], n0) + rng.sample(pool[1], n1)
+
+    return [
+        ("formula", list(range(BANK_ENTRIES))),
+        ("formula", pool[0]),
+        ("formula", pool[1]),
+        ("formula", split(215, 195)),
+        ("formula", split(206, 204)),
+        ("formula", pool[0] + list(range(256, 288))),
+        ("formula", list(range(8)) + pool[1]),
+        ("formula", []),
+        ("rule", [1023]),
+        ("rule", [32, 96]),
+        ("rule", list(range(512, 1024))),
+        ("rule", list(range(100)) + list(range(768, 868))),
+    ]
+
+
+def two_lane_cases():
+    lines = []
+    for kind, dirty in two_lane_sets():
+        timing = sweep_timing(dirty, 2)
+        counts = timing.counts
+        if kind == "formula":
+            assert timing.span == sweep_length(counts) and timing.busy == sweep_busy(counts), f"{counts} misses the formula"
+        else:
+            assert (timing.span, timing.busy) != (sweep_length(counts), sweep_busy(counts)), f"{counts} keeps the formula"
+        ends = []
+        for entries in timing.lanes:
+            ends += [entries[0], entries[-1]] if entries else [NO_ENTRY, NO_ENTRY]
+        rate = timing.rate * 100
+        hundredths = (rate.numerator * 2 + rate.denominator) // (2 * rate.denominator)
+        bitmap = sum(1 << entry for entry in dirty)
+        lines.append(fields(*[(count, 16) for count in counts], *[(end, 16) for end in ends],
+                            (timing.span, 16), (timing.busy, 16), (hundredths, 16), (bitmap, BANK_ENTRIES)))
+    return lines
+
+
 # output
 
 def generate():
@@ -340,6 +393,7 @@ def generate():
         "sweep_twice.hex": sweep_twice_cases(),
         "collision.hex": collision_cases(rng),
         "discard.hex": discard_cases(),
+        "two_lanes.hex": two_lane_cases(),
     }
 
 

@@ -1,3 +1,4 @@
+from fractions import Fraction
 from math import isqrt
 
 FP32_NAN = 0x7FC00000
@@ -254,9 +255,9 @@ class Engine:
         self._store(self.accs, index, accumulate(self.accs[index], grad, self.dirty[index]))
         self.dirty[index] = True
 
-    def sweep(self, lr, eps, beta1, beta2, discard=False):
+    def sweep(self, lr, eps, beta1, beta2, discard=False, order=None):
         # a discard sweep clears the same flags and writes no parameter word
-        for index in range(len(self.dirty)):
+        for index in range(len(self.dirty)) if order is None else order:
             if self.dirty[index]:
                 if not discard:
                     param = adam_entry(self.params[index], self.accs[index], lr, eps, beta1, beta2)
@@ -303,8 +304,9 @@ def bank_commands(code, index, words, discard_revision=False, discard=False):
 
 
 class Bank:
-    def __init__(self, discard_revision=False):
+    def __init__(self, discard_revision=False, adam_lanes=1):
         self.discard_revision = discard_revision
+        self.adam_lanes = adam_lanes
         self.engine = Engine(entries=BANK_ENTRIES)
         self.words = [0] * 11
         self.discard = False
@@ -327,18 +329,23 @@ class Bank:
         elif op == OP_SWEEP:
             # the released bank has no discard register and ignores cmd_data
             self.discard = self.discard_revision and bool(data & 1)
-            self.engine.sweep(*self.words[:4], discard=self.discard)
+            order = [entry for _, entry in self.sweep_timing().writes]
+            self.engine.sweep(*self.words[:4], discard=self.discard, order=order)
         elif data >> 10 & 1:
             self.engine.entry_write(data & 0x3FF, self.words[4:])
         else:
             self.words[4:] = self.engine.entry_read(data & 0x3FF)
 
+    def sweep_timing(self):
+        dirty = [entry for entry in range(BANK_ENTRIES) if self.engine.dirty[entry]]
+        return sweep_timing(dirty, self.adam_lanes)
+
 
 class Core:
     # the engine behind the sequencer and the eight bank command ports
-    def __init__(self, discard_revision=False):
+    def __init__(self, discard_revision=False, adam_lanes=1):
         self.discard_revision = discard_revision
-        self.banks = [Bank(discard_revision) for _ in range(BANKS)]
+        self.banks = [Bank(discard_revision, adam_lanes) for _ in range(BANKS)]
         self.words = [0] * ENTRY_WORDS
 
     def core_reset(self):
@@ -362,6 +369,95 @@ class Core:
         return words
 
 
+# sweep timing of one bank
+# edges are counted from the edge at which sts_busy rises
+
+PAIR_ENTRIES = 256
+SCAN_GROUP = 32
+FIRST_READ = 4
+READ_SPACING = 2
+WRITE_DELAY = 15
+
+
+class SweepTiming:
+    def __init__(self, lanes, reads):
+        self.lanes = lanes
+        self.reads = reads
+        self.counts = [len(entries) for entries in lanes]
+        self.writes = sorted((edge + WRITE_DELAY, entry)
+                             for entries, edges in zip(lanes, reads) for entry, edge in zip(entries, edges))
+        write_edges = [edge for edge, _ in self.writes]
+        self.span = write_edges[-1] - write_edges[0] if write_edges else 0
+        self.busy = write_edges[-1] + 1 if write_edges else BANK_ENTRIES // (SCAN_GROUP * len(lanes)) + 1
+
+    @property
+    def rate(self):
+        # the rate figure, 100 x (N - 1) over the cycles from the first to the N-th parameter write
+        return Fraction(100 * (len(self.writes) - 1), self.span) if self.span else Fraction(0)
+
+
+def lane_of(entry, lanes=2):
+    return (entry // PAIR_ENTRIES) % lanes
+
+
+def lane_group(entry, lanes=2):
+    # a lane scans its own pairs in increasing order, 32 flags a group
+    pair = entry // PAIR_ENTRIES
+    return (pair // lanes) * (PAIR_ENTRIES // SCAN_GROUP) + (entry % PAIR_ENTRIES) // SCAN_GROUP
+
+
+def lane_entries(dirty, lanes=2):
+    order = [[] for _ in range(lanes)]
+    for entry in sorted(set(dirty)):
+        order[lane_of(entry, lanes)].append(entry)
+    return order
+
+
+def lane_reads(entries, lanes=2):
+    # a clean group costs one scan cycle, but reads fall on every second edge, so an odd
+    # run of clean groups rounds up after a pick at an odd edge and down otherwise
+    reads = []
+    previous_read = FIRST_READ - READ_SPACING
+    previous_group = -1
+    odd_pick = False
+    for entry in entries:
+        group = lane_group(entry, lanes)
+        if group == previous_group:
+            previous_read += READ_SPACING
+            odd_pick = False
+        else:
+            clean = group - previous_group - 1
+            previous_read += READ_SPACING + 2 * ((clean + int(odd_pick)) // 2)
+            odd_pick = (clean + int(odd_pick)) % 2 == 1
+        previous_group = group
+        reads.append(previous_read)
+    return reads
+
+
+def sweep_timing(dirty, lanes=2):
+    order = lane_entries(dirty, lanes)
+    return SweepTiming(order, [lane_reads(entries, lanes) for entries in order])
+
+
+def sweep_length(counts):
+    # the specification's length from the first to the last parameter write, for lanes
+    # whose dirty entries leave no clean group between them and at most one before the first
+    longest = max(counts)
+    return 2 * (longest - 1) if longest else 0
+
+
+def sweep_busy(counts):
+    # edges from the rise of sts_busy to its fall under the same condition
+    longest = max(counts)
+    return 2 * longest + FIRST_READ + WRITE_DELAY - 1 if longest else BANK_ENTRIES // (SCAN_GROUP * len(counts)) + 1
+
+
+def two_lane_sweep(dirty):
+    # each lane's entries in sweep order and the sweep's length by the specification
+    order = lane_entries(dirty, 2)
+    return order, sweep_length([len(entries) for entries in order])
+
+
 # register ring
 
 COMMAND = 0x001
@@ -382,11 +478,18 @@ WRITE_RESPONSE = 3
 OPERANDS = [LR, EPS, BETA1, BETA2, INDEX] + [WDATA + k for k in range(ENTRY_WORDS)]
 
 
+def id_value(discard_revision=False, adam_lanes=1):
+    # bits 15:8 hold the Adam lanes minus one, bits 7:0 the function revision
+    return 0x4C470000 | ((adam_lanes - 1) << 8) | (2 if discard_revision else 1)
+
+
 class RingStation:
-    def __init__(self, engine=None, ring_id=0, discard_revision=False):
+    def __init__(self, engine=None, ring_id=0, discard_revision=False, adam_lanes=1):
+        assert adam_lanes == 1 or discard_revision, "the two-lane derivative carries the discard function"
         self.engine = engine if engine is not None else Engine()
         self.ring_id = ring_id
         self.discard_revision = discard_revision
+        self.adam_lanes = adam_lanes
         self.core_in_reset = False
         self.core_command = None
         self.ring_reset()
@@ -409,7 +512,7 @@ class RingStation:
 
     def read(self, address):
         if address == 0x000:
-            return DISCARD_ID_VALUE if self.discard_revision else ID_VALUE
+            return id_value(self.discard_revision, self.adam_lanes)
         if address == COMMAND:
             return self.command
         if address == STATUS:

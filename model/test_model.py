@@ -6,8 +6,11 @@ from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lathe_model import (BF16_NAN, ENTRY_READ, ENTRY_WRITE, FP32_NAN, OP_ENTRY, OP_SWEEP, SWEEP, Bank, Core,
-                         Engine, RingStation, add, bank_commands, bf16, mul, recip16, sqrt16, widen)
+from lathe_model import (BANK_ENTRIES, BF16_NAN, ENTRY_READ, ENTRY_WRITE, FP32_NAN, OP_ENTRY, OP_SWEEP, SWEEP, Bank,
+                         Core, Engine, RingStation, add, bank_commands, bf16, id_value, lane_entries, lane_reads, mul,
+                         recip16, sqrt16, sweep_busy, sweep_length, sweep_timing, two_lane_sweep, widen)
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
 # host float reference
@@ -420,9 +423,9 @@ def test_bank_discard_register():
 
 
 def test_core_against_engine():
-    for revision in (False, True):
+    for revision, lanes in ((False, 1), (True, 1), (True, 2)):
         rng = random.Random(5 + revision)
-        core = Core(revision)
+        core = Core(revision, lanes)
         engine = Engine()
         indices = [rng.randrange(8192) for _ in range(40)] + [0x0008, 0x1FF8, 0x0009]
         for index in indices:
@@ -446,6 +449,131 @@ def test_core_against_engine():
                 engine.sweep(*CONSTANTS, discard=revision and discard)
         for index in indices:
             assert core.run(ENTRY_READ, index, [0] * 7) == engine.entry_read(index)
+
+
+# two-lane derivative
+
+def test_two_lane_id():
+    assert id_value() == 0x4C470001 and id_value(True) == 0x4C470002 and id_value(True, 2) == 0x4C470102
+    station = RingStation(discard_revision=True, adam_lanes=2)
+    assert station.read(0x000) == 0x4C470102
+    assert station.write(0x000, 0xFFFFFFFF) == 0x4C470102
+    assert station.write(0x001, 5) == 0x80000005
+    try:
+        RingStation(adam_lanes=2)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("a two-lane station without the discard function was built")
+
+
+def test_lane_pairs():
+    lanes, length = two_lane_sweep(range(BANK_ENTRIES))
+    assert lanes[0] == list(range(256)) + list(range(512, 768))
+    assert lanes[1] == list(range(256, 512)) + list(range(768, 1024))
+    assert length == 1022
+    assert lane_entries([900, 3, 600, 255, 256, 3], 2) == [[3, 255, 600], [256, 900]]
+    assert lane_entries([900, 3, 600, 256], 1) == [[3, 256, 600, 900]]
+
+
+def test_sweep_timing_full():
+    for lanes, busy in ((1, 2066), (2, 1042)):
+        timing = sweep_timing(range(BANK_ENTRIES), lanes)
+        assert timing.busy == busy
+        assert [reads[0] for reads in timing.reads] == [4] * lanes
+        assert all(b - a == 2 for reads in timing.reads for a, b in zip(reads, reads[1:]))
+    timing = sweep_timing(range(BANK_ENTRIES), 2)
+    assert timing.span == 1022 and timing.rate * 1022 == 102300 and timing.rate >= 100
+    assert [edge for edge, _ in timing.writes[:4]] == [19, 19, 21, 21]
+
+
+def test_sweep_timing_empty():
+    for lanes, busy in ((1, 33), (2, 17)):
+        timing = sweep_timing([], lanes)
+        assert timing.busy == busy and timing.span == 0 and timing.rate == 0 and not timing.writes
+        assert sweep_busy([0] * lanes) == busy
+
+
+def test_sweep_formula():
+    rng = random.Random(7)
+    pool = [[entry for entry in range(BANK_ENTRIES) if (entry >> 8) % 2 == lane] for lane in range(2)]
+    for _ in range(200):
+        n0, n1 = rng.randrange(150, 513), rng.randrange(150, 513)
+        dirty = rng.sample(pool[0], n0) + rng.sample(pool[1], n1)
+        timing = sweep_timing(dirty, 2)
+        assert timing.counts == [n0, n1]
+        assert timing.span == sweep_length([n0, n1]) == 2 * (max(n0, n1) - 1)
+        assert timing.busy == sweep_busy([n0, n1]) == 2 * max(n0, n1) + 18
+        assert timing.rate * timing.span == 100 * (n0 + n1 - 1)
+    assert round(float(sweep_timing(pool[0][:215] + pool[1][:195], 2).rate), 1) == 95.6
+    assert round(float(sweep_timing(pool[0][:206] + pool[1][:204], 2).rate), 1) == 99.8
+
+
+def test_sweep_clean_groups():
+    # read edges of one lane against the scan: a clean group costs a cycle, rounded to
+    # the read edges, and an odd pick rounds a single clean group up
+    assert lane_reads([0, 1, 31]) == [4, 6, 8]
+    assert lane_reads([0, 32, 64]) == [4, 6, 8]
+    assert lane_reads([0, 64]) == [4, 6]
+    assert lane_reads([0, 96]) == [4, 8]
+    assert lane_reads([0, 128]) == [4, 8]
+    assert lane_reads([32, 96]) == [4, 8]
+    assert lane_reads([32, 96, 160, 224, 544, 608]) == [4, 8, 10, 14, 16, 20]
+    assert lane_reads([64, 65, 160]) == [6, 8, 12]
+    assert lane_reads([1023 - 256]) == [18]
+    assert lane_reads([1023], 1) == [34]
+    timing = sweep_timing([519, 777], 2)
+    assert timing.reads == [[12], [12]] and timing.busy == 28
+    timing = sweep_timing([1023], 2)
+    assert timing.busy == 34 and timing.span == 0
+
+
+def test_two_lane_bank_against_one_lane():
+    rng = random.Random(11)
+    for discard in (0, 1):
+        banks = [Bank(True, 1), Bank(True, 2)]
+        entries = rng.sample(range(BANK_ENTRIES), 300)
+        for entry in entries:
+            words = [rng.getrandbits(32) & 0x3FFFFFFF for _ in range(6)] + [rng.getrandbits(1)]
+            for bank in banks:
+                for k, word in enumerate(words):
+                    bank.command(0, 4 + k, word)
+                bank.command(OP_ENTRY, 0, 0x400 | entry)
+        for entry in entries[:200]:
+            grad = rng.getrandbits(32) & 0x3FFF3FFF
+            for bank in banks:
+                bank.engine.accumulate(entry, grad)
+        orders = [bank.sweep_timing().writes for bank in banks]
+        assert sorted(entry for _, entry in orders[0]) == sorted(entry for _, entry in orders[1])
+        assert [entry for _, entry in orders[0]] != [entry for _, entry in orders[1]]
+        for bank in banks:
+            for address, value in enumerate(CONSTANTS):
+                bank.command(0, address, value)
+            bank.command(OP_SWEEP, 0, discard)
+        assert banks[0].engine.params == banks[1].engine.params
+        assert banks[0].engine.dirty == banks[1].engine.dirty == [False] * BANK_ENTRIES
+
+
+def test_two_lane_cases():
+    with open(os.path.join(CASES, "two_lanes.hex")) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].startswith("//") and len(lines) == 13
+    seen = set()
+    for line in lines[1:]:
+        assert len(line) == 292
+        value = int(line, 16)
+        bitmap = value & ((1 << BANK_ENTRIES) - 1)
+        head = value >> BANK_ENTRIES
+        n0, n1, first0, last0, first1, last1, span, busy, hundredths = [(head >> (16 * (8 - k))) & 0xFFFF for k in range(9)]
+        dirty = [entry for entry in range(BANK_ENTRIES) if bitmap >> entry & 1]
+        timing = sweep_timing(dirty, 2)
+        assert timing.counts == [n0, n1]
+        for entries, first, last in zip(timing.lanes, (first0, first1), (last0, last1)):
+            assert (first, last) == ((entries[0], entries[-1]) if entries else (0xFFFF, 0xFFFF))
+        assert (span, busy) == (timing.span, timing.busy)
+        assert abs(hundredths - timing.rate * 100) <= Fraction(1, 2)
+        seen.add((span == sweep_length([n0, n1]), busy == sweep_busy([n0, n1])))
+    assert seen == {(True, True), (True, False), (False, False)}
 
 
 def main():
