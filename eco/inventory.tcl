@@ -202,8 +202,9 @@ proc eco_check_annotation {spef} {
       lappend loaded $pin
       continue
     }
+    # an output left without a net, such as an adder's unused carry, drives nothing
     set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend loaded $pin
     }
   }
