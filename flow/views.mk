@@ -5,6 +5,8 @@ GSU_ROUTED_VIEWS ?= $(GSU_BUILD)/views_routed
 ECO_GSU_VIEWS := $(ECO_GSU)/views
 DISCARD_GSU_VIEWS := $(DISCARD_GSU)/views
 PIN_ORDER ?= doc/lathe_bank_pin_order.txt
+# name of the revision that the level flows build, 820 or a derivative's
+VIEWS_REVISION ?= 820
 
 views_corners := ss tt ff
 views_modes := func shift
@@ -63,11 +65,11 @@ $(VIEWS)/$(1)/$(2)/$(2)_$(3).sdc: $(VIEWS)/sessions/$(1)/$(2)_$(3).sha256
 	  $$(call run_stage,flow/common/write_sdc.tcl,$(VIEWS)/sessions/$(1)/$(2)_$(3).log) > /dev/null \
 	  || { rm -f $$@; tail -n 20 $(VIEWS)/sessions/$(1)/$(2)_$(3).log; exit 1; }
 endef
-$(eval $(call views_sdc_rule,820,lathe_bank,func,constraints/lathe_bank_func.sdc,$(bank_environment),$(BANK_BUILD)))
-$(eval $(call views_sdc_rule,820,lathe_bank,shift,constraints/lathe_bank_shift.sdc,$(bank_environment),$(BANK_BUILD)))
-$(eval $(call views_sdc_rule,820,lathe_gsu,func,constraints/lathe_gsu_func.sdc,$(gsu_environment),$(GSU_BUILD), \
+$(eval $(call views_sdc_rule,$(VIEWS_REVISION),lathe_bank,func,constraints/lathe_bank_func.sdc,$(bank_environment),$(BANK_BUILD)))
+$(eval $(call views_sdc_rule,$(VIEWS_REVISION),lathe_bank,shift,constraints/lathe_bank_shift.sdc,$(bank_environment),$(BANK_BUILD)))
+$(eval $(call views_sdc_rule,$(VIEWS_REVISION),lathe_gsu,func,constraints/lathe_gsu_func.sdc,$(gsu_environment),$(GSU_BUILD), \
   $(gsu_bank_views)))
-$(eval $(call views_sdc_rule,820,lathe_gsu,shift,constraints/lathe_gsu_shift.sdc,$(gsu_environment),$(GSU_BUILD), \
+$(eval $(call views_sdc_rule,$(VIEWS_REVISION),lathe_gsu,shift,constraints/lathe_gsu_shift.sdc,$(gsu_environment),$(GSU_BUILD), \
   $(gsu_bank_views)))
 $(eval $(call views_sdc_rule,850,lathe_bank,func,$(ECO_BUILD)/lathe_bank_func_850.sdc,$(eco_bank_environment), \
   $(ECO_BANK),,period_ps $(ECO_PERIOD)))
@@ -98,18 +100,18 @@ $(foreach corner,$(views_corners),$(VIEWS)/$(1)/$(2)/$(2)_$(corner).lib: $(4)/$(
 views_$(1) += $(foreach name,$(2).gds $(2).v $(2).spef $(2).lef $(foreach corner,$(views_corners),$(2)_$(corner).lib) \
   $(foreach mode,$(views_modes),$(2)_$(mode).sdc),$(VIEWS)/$(1)/$(2)/$(name))
 endef
-$(eval $(call views_level,820,lathe_bank,$(BANK_BUILD),$(BANK_ROUTED_VIEWS)))
-$(eval $(call views_level,820,lathe_gsu,$(GSU_BUILD),$(GSU_ROUTED_VIEWS)))
+$(eval $(call views_level,$(VIEWS_REVISION),lathe_bank,$(BANK_BUILD),$(BANK_ROUTED_VIEWS)))
+$(eval $(call views_level,$(VIEWS_REVISION),lathe_gsu,$(GSU_BUILD),$(GSU_ROUTED_VIEWS)))
 $(eval $(call views_level,850,lathe_bank,$(ECO_BANK),$(ECO_BANK_VIEWS)))
 $(eval $(call views_level,850,lathe_gsu,$(ECO_GSU),$(ECO_GSU_VIEWS)))
 $(eval $(call views_level,discard,lathe_bank,$(DISCARD_BANK),$(DISCARD_BANK_VIEWS)))
 $(eval $(call views_level,discard,lathe_gsu,$(DISCARD_GSU),$(DISCARD_GSU_VIEWS)))
 
-$(filter-out %.sdc,$(views_820) $(views_850) $(views_discard)):
+$(filter-out %.sdc,$(views_$(VIEWS_REVISION)) $(views_850) $(views_discard)):
 	@mkdir -p $(@D)
 	cp $< $@
 
-views-820: $(views_820)
+views-$(VIEWS_REVISION): $(views_$(VIEWS_REVISION))
 views-850: $(views_850)
 views-discard: $(views_discard)
 views: views-820 views-850 views-discard

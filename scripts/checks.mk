@@ -50,10 +50,12 @@ ir-sum:
 # the bank's clock insertion delay at SS on its final layout
 # INSERTION_EXTRA_SDC names a revision's own constraints, read after the bank's.
 INSERTION_EXTRA_SDC ?=
+# a derivative's bound in ps; empty for the specification's 200 ps
+INSERTION_LIMIT ?=
 insertion-delay:
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
 	INSERTION_NETLIST=$(FINAL_NETLIST_lathe_bank) INSERTION_SPEF=$(PARASITICS_lathe_bank)/SS.spef \
-	  INSERTION_EXTRA_SDC=$(INSERTION_EXTRA_SDC) INSERTION_REPORT=$(LAYOUT_CHECKS_OUT)/insertion_delay.txt \
+	  INSERTION_EXTRA_SDC=$(INSERTION_EXTRA_SDC) INSERTION_LIMIT=$(INSERTION_LIMIT) INSERTION_REPORT=$(LAYOUT_CHECKS_OUT)/insertion_delay.txt \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/insertion_delay.tcl > $(LAYOUT_CHECKS_OUT)/insertion_delay.log 2>&1; \
 	  status=$$?; grep -v -e '^Warning' $(LAYOUT_CHECKS_OUT)/insertion_delay.log | tail -n 6; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS insertion delay' $(LAYOUT_CHECKS_OUT)/insertion_delay.log; then exit 1; fi

@@ -24,8 +24,11 @@ if {[info exists ::env(INSERTION_EXTRA_SDC)] && $::env(INSERTION_EXTRA_SDC) ne "
   set extra_sdc [readable $::env(INSERTION_EXTRA_SDC)]
 }
 set report [setting INSERTION_REPORT]
-# the specification's bound on the bank's insertion delay at SS, in ps
+# the specification's bound on the bank's insertion delay at SS, in ps, or a derivative's own
 set limit 200.0
+if {[info exists ::env(INSERTION_LIMIT)] && $::env(INSERTION_LIMIT) ne ""} {
+  set limit $::env(INSERTION_LIMIT)
+}
 
 # libraries of the slow corner, every threshold voltage
 set folder [file join $platform lib NLDM]

@@ -58,3 +58,66 @@ two-lanes-target:
 	$(two_lanes_layout) $(TWO_LANES_TARGET)
 
 .PHONY: two-lanes-bank-layout two-lanes-bank-backend two-lanes-gsu-layout two-lanes-gsu-backend two-lanes-target
+
+# each level's final netlist proved equal to the derivative's RTL, scan held off
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level),$(TWO_LANES_BUILD)/$(level)/equivalence,$(TWO_LANES_BUILD)/$(level)/final.v,$$(TWO_LANES_RTL_FILES_$(level)),$(TWO_LANES_BUILD))))
+lathe_bank-two_lanes-equivalence: $(TWO_LANES_BANK)/equivalence/result.txt
+lathe_gsu-two_lanes-equivalence: $(TWO_LANES_GSU)/equivalence/result.txt
+
+# sign-off, the bank before the top, which reads the bank's run
+signoff-lathe_bank-two_lanes: two-lanes-bank-backend two-lanes-src
+	signoff run signoff/lathe_bank_two_lanes.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_bank-two_lanes $(SIGNOFF_FLAGS)
+
+signoff-lathe_gsu-two_lanes: two-lanes-gsu-backend two-lanes-src
+	signoff run signoff/lathe_gsu_two_lanes.toml -j $(THREADS) --out $(BUILD)/signoff/lathe_gsu-two_lanes $(SIGNOFF_FLAGS)
+
+# hand-off views in $(BUILD)/views/two_lanes, and the bank's own pin order
+TWO_LANES_PIN_ORDER := doc/lathe_bank_two_lanes_pin_order.txt
+two-lanes-views:
+	$(two_lanes_layout) VIEWS_REVISION=two_lanes views-two_lanes
+
+two-lanes-pin-order:
+	$(two_lanes_layout) PIN_ORDER=$(TWO_LANES_PIN_ORDER) VIEWS=$(BUILD)/views/two_lanes \
+	  PIN_ORDER_LEFS=$(TWO_LANES_BANK)/views_routed/lathe_bank.lef pin-order
+
+# The committed pin order is the floorplan's list, written by flow/lathe_bank/pins.tcl.
+two-lanes-pin-order-file: two-lanes-bank-layout
+	cp $(TWO_LANES_BANK)/pin_order.txt $(TWO_LANES_PIN_ORDER)
+
+# scan shift through every chain and four-state reset, on the final netlists
+SCAN_NETLISTS_lathe_bank-two_lanes ?= $(TWO_LANES_BANK)/final.v
+SCAN_NETLISTS_lathe_gsu-two_lanes ?= $(TWO_LANES_GSU)/final.v $(TWO_LANES_BANK)/final.v
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level)-two_lanes,$(level))))
+
+TWO_LANES_RESET_RTL = $(TWO_LANES_RTL_FILES_lathe_gsu)
+TWO_LANES_RESET_NETLISTS ?= $(TWO_LANES_GSU)/final.v $(TWO_LANES_BANK)/final.v
+$(eval $(call reset_rules,$(CHECKS)/reset-two_lanes,TWO_LANES_RESET_RTL,TWO_LANES_RESET_NETLISTS))
+
+reset-xcheck-two_lanes: $(CHECKS)/reset-two_lanes/result.txt
+
+# the project's own layout checks on the derivative's sign-off runs
+TWO_LANES_SIGNOFF_lathe_bank ?= $(BUILD)/signoff/lathe_bank-two_lanes
+TWO_LANES_SIGNOFF_lathe_gsu ?= $(BUILD)/signoff/lathe_gsu-two_lanes
+# the derivative's bound on the bank's insertion delay at SS, in ps (specification,
+# section Two-lane derivative)
+TWO_LANES_INSERTION_LIMIT ?= 200
+own-checks-two_lanes:
+	CLK_PERIOD=$(TWO_LANES_PERIOD) $(MAKE) --no-print-directory own-checks INSERTION_LIMIT=$(TWO_LANES_INSERTION_LIMIT) \
+	  SIGNOFF_OUT_lathe_bank=$(TWO_LANES_SIGNOFF_lathe_bank) SIGNOFF_OUT_lathe_gsu=$(TWO_LANES_SIGNOFF_lathe_gsu) \
+	  ROUTED_BANK_DEF=$(TWO_LANES_BANK)/final.def PLACED_TOP_DEF=$(TWO_LANES_GSU)/place.def \
+	  BANK_ABSTRACT=$(TWO_LANES_BANK)/views_routed/lathe_bank.lef LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-two_lanes
+
+handoff-clock-two_lanes:
+	CLK_PERIOD=$(TWO_LANES_PERIOD) $(MAKE) --no-print-directory handoff-clock HANDOFF_VIEWS=$(BUILD)/views/two_lanes \
+	  HANDOFF_BANK_VIEWS=$(TWO_LANES_BANK)/views_routed SIGNOFF_OUT_lathe_gsu=$(TWO_LANES_SIGNOFF_lathe_gsu) \
+	  LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-two_lanes
+
+# edge checks on the derivative's RTL and testbench
+sim-edges-two_lanes: two-lanes-src
+	$(MAKE) --no-print-directory sim-edges SIM_DESIGN=designs/lathe_gsu_two_lanes.json EDGE_OUT=$(BUILD)/sim_edges-two_lanes \
+	  EDGE_CHECKS="$(patsubst tb/%,$(TWO_LANES_SRC)/tb/%,$(EDGE_CHECKS))" \
+	  SIM_MODELS="$(patsubst tb/%,$(TWO_LANES_SRC)/tb/%,$(SIM_MODELS))"
+
+.PHONY: lathe_bank-two_lanes-equivalence lathe_gsu-two_lanes-equivalence signoff-lathe_bank-two_lanes \
+  signoff-lathe_gsu-two_lanes two-lanes-views two-lanes-pin-order two-lanes-pin-order-file reset-xcheck-two_lanes \
+  own-checks-two_lanes handoff-clock-two_lanes sim-edges-two_lanes
