@@ -380,7 +380,7 @@ WRITE_DELAY = 15
 
 
 class SweepTiming:
-    def __init__(self, lanes, reads):
+    def __init__(self, lanes, reads, scan_ends):
         self.lanes = lanes
         self.reads = reads
         self.counts = [len(entries) for entries in lanes]
@@ -388,7 +388,7 @@ class SweepTiming:
                              for entries, edges in zip(lanes, reads) for entry, edge in zip(entries, edges))
         write_edges = [edge for edge, _ in self.writes]
         self.span = write_edges[-1] - write_edges[0] if write_edges else 0
-        self.busy = write_edges[-1] + 1 if write_edges else BANK_ENTRIES // (SCAN_GROUP * len(lanes)) + 1
+        self.busy = max(write_edges[-1:] + scan_ends) + 1
 
     @property
     def rate(self):
@@ -413,7 +413,7 @@ def lane_entries(dirty, lanes=2):
     return order
 
 
-def lane_reads(entries, lanes=2):
+def lane_schedule(entries, lanes=2):
     # a clean group costs one scan cycle, but reads fall on every second edge, so an odd
     # run of clean groups rounds up after a pick at an odd edge and down otherwise
     reads = []
@@ -431,12 +431,22 @@ def lane_reads(entries, lanes=2):
             odd_pick = (clean + int(odd_pick)) % 2 == 1
         previous_group = group
         reads.append(previous_read)
-    return reads
+
+    # the scan loads the groups after the last pick one a cycle
+    groups = BANK_ENTRIES // (SCAN_GROUP * lanes)
+    last_pick = reads[-1] - (1 if odd_pick else 2) if reads else 0
+    scan_end = max(last_pick + groups - 1 - previous_group, reads[-1] if reads else 0)
+    return reads, scan_end
+
+
+def lane_reads(entries, lanes=2):
+    return lane_schedule(entries, lanes)[0]
 
 
 def sweep_timing(dirty, lanes=2):
     order = lane_entries(dirty, lanes)
-    return SweepTiming(order, [lane_reads(entries, lanes) for entries in order])
+    schedules = [lane_schedule(entries, lanes) for entries in order]
+    return SweepTiming(order, [reads for reads, _ in schedules], [end for _, end in schedules])
 
 
 def sweep_length(counts):
@@ -447,7 +457,7 @@ def sweep_length(counts):
 
 
 def sweep_busy(counts):
-    # edges from the rise of sts_busy to its fall under the same condition
+    # edges from the rise of sts_busy to its fall under the same condition, with two lanes
     longest = max(counts)
     return 2 * longest + FIRST_READ + WRITE_DELAY - 1 if longest else BANK_ENTRIES // (SCAN_GROUP * len(counts)) + 1
 

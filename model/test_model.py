@@ -527,6 +527,10 @@ def test_sweep_clean_groups():
     timing = sweep_timing([1023], 2)
     assert timing.busy == 34 and timing.span == 0
 
+    # one lane scans 32 groups, which can outlast the last write
+    for dirty, busy in (([32, 96], 35), ([0, 96], 35), ([300], 34), ([124], 34), ([64, 65, 160], 37), ([1023], 50)):
+        assert sweep_timing(dirty, 1).busy == busy
+
 
 def test_two_lane_bank_against_one_lane():
     rng = random.Random(11)
