@@ -7,8 +7,8 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lathe_model import (BANK_ENTRIES, BF16_NAN, ENTRY_READ, ENTRY_WRITE, FP32_NAN, OP_ENTRY, OP_SWEEP, SWEEP, Bank,
-                         Core, Engine, RingStation, add, bank_commands, bf16, id_value, lane_entries, lane_reads, mul,
-                         recip16, sqrt16, sweep_busy, sweep_length, sweep_timing, two_lane_sweep, widen)
+                         Core, Engine, RingStation, add, bank_commands, bf16, id_value, lane_entries, lane_group,
+                         lane_reads, mul, recip16, sqrt16, sweep_busy, sweep_length, sweep_timing, two_lane_sweep, widen)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -530,6 +530,21 @@ def test_sweep_clean_groups():
     # one lane scans 32 groups, which can outlast the last write
     for dirty, busy in (([32, 96], 35), ([0, 96], 35), ([300], 34), ([124], 34), ([64, 65, 160], 37), ([1023], 50)):
         assert sweep_timing(dirty, 1).busy == busy
+
+
+def test_sweep_bounds():
+    # 2 (m - 1) <= length <= 2 (m - 1) + C, with C the larger lane count of clean groups before its last entry
+    rng = random.Random(13)
+    for _ in range(20000):
+        if rng.getrandbits(1):
+            dirty = rng.sample(range(BANK_ENTRIES), rng.choice([1, 2, 3, 5, 8, 13, 40, 300]))
+        else:
+            dirty = [group * 32 + rng.randrange(32) for group in rng.sample(range(32), rng.randrange(1, 17))]
+        timing = sweep_timing(dirty, 2)
+        longest = max(timing.counts)
+        clean = max(lane_group(entries[-1]) + 1 - len({lane_group(entry) for entry in entries})
+                    for entries in timing.lanes if entries)
+        assert 2 * (longest - 1) <= timing.span <= 2 * (longest - 1) + clean, sorted(dirty)
 
 
 def test_two_lane_bank_against_one_lane():
