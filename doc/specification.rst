@@ -424,8 +424,9 @@ each Adam lane scans its dirty flags 32 a cycle to skip clean entries, reads the
 parameter and accumulator SRAMs of one dirty entry at one edge, and writes the
 parameter SRAM ``W`` edges later, with ``W`` odd, so that a write and a read of
 one SRAM never share an edge. A lane retires one entry every two cycles while
-dirty entries remain, as long as at most one clean group of 32 flags lies
-between two dirty entries; each further clean group costs one cycle. With
+dirty entries remain and no clean group of 32 flags lies between two of them.
+A clean group costs one cycle of scan, which the read slots round to whole
+slots by the rule of section Two-lane derivative, Sweep with two lanes. With
 ``ADAM_LANES = 2``, lane 0 serves SRAM pairs 0 and 2 and lane 1 pairs 1 and 3.
 Entries are swept in increasing order of bank entry within a lane. A flag is
 cleared at the edge that reads its entry.
@@ -1179,3 +1180,213 @@ Aims
      - tens per level, well inside 3% of a bank and 5% of the top
    * - 820 MHz and 850 MHz revisions
      - unchanged
+
+Two-lane derivative
+-------------------
+
+The derivative sets ``ADAM_LANES`` to 2 in every bank, so that a bank retires
+up to one dirty entry per cycle in a sweep. It carries the discard revision's
+function and runs at 850 MHz. It is a new implementation from RTL to GDS, not
+an ECO, and the 820 MHz, 850 MHz and discard revisions stay as released. Its
+RTL is the discard revision's patched copy with one more patch
+(``two_lanes/rtl.patch``), which holds the ID, the lane count and any fix of
+the two-lane path. ``make two-lanes-src`` applies the patches to a copy.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - discard revision
+     - derivative
+   * - Adam lanes per bank
+     - 1
+     - 2, lane 0 serving SRAM pairs 0 and 2 and lane 1 pairs 1 and 3
+   * - sweep rate per bank
+     - one dirty entry per two cycles
+     - one per cycle while both lanes have dirty entries, one per two cycles
+       while only one lane has
+   * - sweep entries per 100 cycles, slowest bank, on a sweep of fully dirty
+       banks
+     - at least 50
+     - at least 100
+   * - ID
+     - 0x4C470002
+     - 0x4C470102
+   * - lookup latency
+     - 9 cycles for every bank
+     - 9 cycles for every bank
+   * - ports, lookups, accumulates, commands, discard sweep, resets
+     - as released
+     - unchanged
+
+ID bits [15:8] hold the number of Adam lanes less one and bits [7:0] the
+function revision (1 for the 820 MHz and 850 MHz revisions, 2 for the discard
+function). Bits [31:16] stay 0x4C47.
+
+Software sees the discard revision's engine with another ID and shorter
+sweeps. STATUS.busy, done and aborted follow a sweep or a discard sweep as
+before. The Lathe-GSU interface, section Two-lane derivative, gives the view
+from the ports.
+
+Sweep with two lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane has its own scan of dirty flags, its own Adam lane and its own queue
+of entries in flight, and it reads and writes only the SRAMs of its own pairs.
+A lane scans the 512 flags of its pairs as 16 groups of 32. Its groups 0 to 7
+hold its lower pair and groups 8 to 15 its upper pair, and it sweeps its dirty
+entries in increasing order of bank entry. Lane 0 therefore sweeps pair 0 and
+then pair 2, and lane 1 pair 1 and then pair 3.
+
+Edge 0 of a sweep is the edge at which the bank's ``sts_busy`` rises, one edge
+after the bank input register takes the sweep. Every bank takes the sweep word
+at the same edge, so the edges are the same in all eight banks. Both lanes
+start at edge 0 and read only at the even edges from edge 4 on. Each lane
+therefore retires at most one entry every two cycles, and the bank at most one
+every cycle. A flag is cleared at the edge that reads its entry, and the
+entry's parameter SRAM write follows 15 edges later, at an odd edge. The two
+lanes never access the same SRAM, and reads and writes fall on edges of
+different parity, so no SRAM sees two accesses at one edge.
+
+A lane's scan loads one group a cycle from edge 1 and picks at most one dirty
+entry at each edge. A clean group costs one cycle of scan, and the read slots
+round that cost to whole slots. The reads of one lane fall at these edges,
+where ``c`` is the number of clean groups of the lane before the entry's group
+and after the previous entry's group, and ``q`` is a pick parity that starts
+at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane's entry
+     - read edge
+     - ``q`` after the entry
+   * - first
+     - ``4 + 2 x floor(c / 2)``
+     - ``c mod 2``
+   * - next, in the group of the previous entry
+     - previous read + 2
+     - 0
+   * - next, in a later group
+     - previous read + ``2 + 2 x floor((c + q) / 2)``
+     - ``(c + q) mod 2``
+
+``q`` is 1 when the entry was picked at an odd edge, one edge before its read.
+With one lane the same rule holds over 32 groups.
+
+The sweep ends when both lanes are done. The bank's ``sts_busy`` falls at the
+edge after the last parameter SRAM write of either lane, or at edge 17 when no
+entry is dirty (33 with one lane). A lane that runs out of dirty entries first
+stays idle, and the other lane goes on alone at one entry every two cycles.
+
+Sweep length
+~~~~~~~~~~~~
+
+The length ``D`` of a bank's sweep is the number of edges from its first
+parameter SRAM write to its last, the span over which the rate figure is
+taken. Let ``n0`` and ``n1`` be the dirty entries of lane 0 and lane 1 when the
+sweep starts, and ``m = max(n0, n1)``. When no clean group lies between two
+dirty entries of a lane and at most one lies before a lane's first, each lane
+with ``n`` dirty entries reads at edges 4, 6 and so on to ``2n + 2``, which
+gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - edges
+   * - length ``D``, from the first parameter write to the last
+     - ``2 x (m - 1)`` for ``m`` of at least 1
+   * - ``sts_busy`` high, from edge 0 to its fall
+     - ``2 x m + 18``, or 17 with no dirty entry
+   * - rate of the bank
+     - ``100 x (n0 + n1 - 1) / (2 x (m - 1))``
+
+For every dirty set, ``2 x (m - 1) <= D <= 2 x (m - 1) + C``, where ``C`` is
+the larger of the two lanes' numbers of clean groups before their last dirty
+entry, and the table of read edges gives ``D`` exactly. A set in which one
+lane's entries begin in its upper pair breaks the formula, because that lane
+starts late. With 100 dirty entries at the start of pair 0 and 100 at the start
+of pair 3, lane 1 first reads at edge 12 and ``D`` is 206 edges, not 198.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dirty entries, n0 and n1
+     - ``D``
+     - ``sts_busy`` high
+     - rate
+   * - 512 and 512, fully dirty bank
+     - 1,022
+     - 1,042
+     - 100.10
+   * - 512 and 0
+     - 1,022
+     - 1,042
+     - 50.00
+   * - 215 and 195, no clean group
+     - 428
+     - 448
+     - 95.56
+   * - 206 and 204, no clean group
+     - 410
+     - 430
+     - 99.76
+   * - 0 and 0
+     - none
+     - 17
+     - none
+
+The sweep rate is measured as released: for each bank ``100 x (N - 1)`` over
+``D``, with ``N = n0 + n1`` the bank's parameter SRAM writes in the sweep, and
+the figure is the lowest over the eight banks. The bound of at least 100 is
+taken on a sweep of fully dirty banks. The workload accumulates into all 8,192
+entries first, so each lane of each bank holds 512 dirty entries and both
+lanes take their first entry at edge 4, and the figure is then
+``100 x 1,023 / 1,022 = 100.10``. A lane that started two cycles late would
+give ``100 x 1,023 / 1,024 = 99.90``. A sweep of randomly dirtied entries
+reports its rate with each bank's ``n0`` and ``n1`` and is checked against the
+length above, not against the bound, because a bank whose lanes hold unequal
+counts runs under 100. A bench applies the formula only after it has checked
+the condition on its dirty set, and otherwise the table of read edges.
+
+Events during a two-lane sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset during a sweep
+     - The bank logic enters reset at one edge for both lanes (edge ``N + 6``
+       of the reset timing table). From that edge neither lane reads or writes
+       an SRAM, both queues and Adam lanes are emptied and every flag is
+       cleared. Entries whose parameter write fell before that edge hold their
+       new parameters and every other entry keeps its old ones, so each lane
+       has swept the start of its order up to the same edge. The command ends
+       as aborted, or as done if the acknowledge is seen at the same edge.
+   * - ring reset during a sweep
+     - As released. The sweep in the core runs to its end in both lanes,
+       STATUS.busy reads clear after the reset, and COMMAND writes are refused
+       until the core's busy and acknowledge are seen low.
+   * - COMMAND write during a sweep
+     - Refused as during any command. Bit 31 reads 0, and bits [2:0] keep
+       the running sweep's code and bit 2.
+   * - discard sweep
+     - Both lanes run with the edges of a sweep of the same dirty set, and the
+       bank's discard register blocks the sweep's write of each of the four
+       parameter SRAMs, so neither lane writes a parameter. Every flag is
+       cleared, and ``sts_busy`` falls at the edge at which it falls for a
+       sweep.
+   * - one lane finishing early
+     - The finished lane reads and writes nothing more. The other lane goes on
+       at one entry every two cycles, and the sweep ends after its last write.
+   * - a lane with no dirty entry
+     - The lane scans its 16 groups and stays idle. The sweep is the other
+       lane's alone.
+   * - lookups and accumulates
+     - Never meet a sweep, because the lanes are closed for every command.
