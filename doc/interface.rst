@@ -282,3 +282,103 @@ Discard sweeps that meet
 
 Requests never meet a discard sweep, because the lanes are closed for it as
 for any command.
+
+Two-lane derivative
+-------------------
+
+The two-lane derivative (specification, section Two-lane derivative) has the
+discard revision's ports, registers and behaviour, discard sweep included. Only
+the ID and the length of a sweep change. Everything not stated here is as in
+the sections above.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: ID
+   :header-rows: 1
+
+   * - revision
+     - ID
+   * - 820 MHz, 850 MHz
+     - 0x4C470001
+   * - discard
+     - 0x4C470002
+   * - two-lane derivative
+     - 0x4C470102
+
+ID bits [15:8] hold the number of Adam lanes less one and bits [7:0] the
+function revision. A write to ID changes nothing and its response carries
+0x4C470102. COMMAND, STATUS and every other register keep the discard
+revision's fields, reset values and write responses.
+
+STATUS timing of a sweep
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep or discard sweep runs the same command sequence as in the discard
+revision. The lanes close, the drain time passes, the constants and the sweep
+word go to every bank, the sequencer waits until every bank's ``sts_busy`` has
+been seen high and then low, and the acknowledge follows. STATUS.busy is set
+at acceptance and cleared, with done set, when the ring sees the acknowledge,
+as before. Only the time for which each bank holds ``sts_busy`` changes, and
+the slowest bank sets the command's length.
+
+.. list-table:: Bank busy time of a sweep, in core cycles
+   :header-rows: 1
+
+   * - dirty entries of the bank
+     - discard revision
+     - two-lane derivative
+   * - none
+     - 33
+     - 17
+   * - ``n`` in one lane, ``n0`` and ``n1`` in two, without clean groups of 32
+       flags between them
+     - ``2 x n + 18``
+     - ``2 x max(n0, n1) + 18``
+   * - every entry (1,024, or 512 in each lane)
+     - 2,066
+     - 1,042
+
+The condition on clean groups and the busy time of any other dirty set are in
+the specification, section Two-lane derivative. A sweep of a fully dirty
+engine therefore holds STATUS.busy 1,024 core cycles (1.20 us at 850 MHz,
+about 120 ring cycles) less than in the discard revision. A discard sweep takes
+the same cycles as a sweep of the same dirty entries.
+
+Two-lane sweeps that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - events
+     - resource
+     - outcome
+   * - core reset during a sweep
+     - engine
+     - ends as aborted, or as done if the acknowledge is seen at the same edge,
+       as before. Both lanes of a bank stop at the same edge, so every entry
+       holds either its swept or its old parameters, and the swept entries of
+       each lane are the first ones of its order, up to one common edge. In a
+       fully dirty bank both lanes have then swept equally many entries. Every
+       entry reads zero accumulators and a clear flag afterwards.
+   * - ring reset during a sweep
+     - ring registers
+     - as before. The sweep runs to its end in both lanes of every bank, and
+       COMMAND writes are refused until the core's busy and acknowledge are
+       seen low.
+   * - COMMAND write during a sweep
+     - command register
+     - refused as during any command. Bit 31 reads 0 and bits [2:0] keep the
+       running sweep's code and bit 2.
+   * - discard sweep over both lanes
+     - entries of all four SRAM pairs
+     - no parameter or moment changes in any pair, every flag clears, and the
+       command takes the cycles of a sweep of the same dirty entries.
+   * - one lane of a bank with many more dirty entries than the other
+     - bank
+     - every dirty entry of both lanes is swept. The bank's busy time is set
+       by the busier lane, as if the other lane had no dirty entry.
+   * - lookups, accumulates and entry commands after a sweep
+     - entry
+     - as before. Lookups return the swept parameters of both lanes' pairs.
