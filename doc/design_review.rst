@@ -301,3 +301,87 @@ revision). The results in the last column are from run discard-1.
      - The bit is named ``held_discard`` and added to the held set's
        qualified crossing entry.
      - Sign-off crossings of ``lathe_gsu-discard``. Passed.
+
+Two-lane derivative
+-------------------
+
+These findings concern the two-lane derivative (specification, section
+Two-lane derivative). No bench run of the derivative exists yet, so every
+covering run is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - Each lane is tied to its own SRAM pairs, so a bank sweeps one entry per
+       cycle only while both lanes have dirty entries. With 215 dirty entries
+       in lane 0's pairs and 195 in lane 1's, the last 20 go at one per two
+       cycles, and the rate is 100 x 409 / 428 = 95.6 against the bound of
+       100. Even 206 against 204 gives 99.8.
+     - serious
+     - The bound is measured on a sweep of fully dirty banks, 512 dirty
+       entries per lane after the workload has accumulated into all 8,192
+       entries, with both lanes taking their first entry at the same edge. A
+       randomly dirtied sweep reports its rate and each lane's count, and the
+       specification gives the sweep's length from the two counts.
+     - ``+test=workload``: rate of the fully dirty sweep.
+       ``+test=sweep_random +seed=5``: rate, lane counts and length against
+       the formula. ``+test=lane_split``: dirty entries in lane 0's pairs
+       only, in lane 1's only and in both. To be run.
+   * - T2
+     - The area figures mixed two cell areas. 31,782 cells at 0.14 um2 give
+       12,880 um2, not 13,700, and the die height left out the south strip
+       (581 um, not 570).
+     - minor
+     - Sizes come from the released bank's placed area per cell (0.161 um2).
+       About 14,200 um2 placed, 26,300 um2 at 54% utilization and 205 x 128 um
+       for the bank, about 477 x 575 um for the top. The first placement fixes
+       the outline.
+     - The derivative's first placement and its utilization check. To be run.
+   * - T3
+     - The function table kept the lookup latency unchanged while the
+       floorplan allowed a tenth cycle.
+     - minor
+     - Latency stays 9 cycles for every bank.
+     - ``+test=workload``: latency figures on the derivative, 9 to 9. To be
+       run.
+   * - T4
+     - The sweep's length is not a function of the two counts alone, and the
+       Sweep section's rule for clean groups of 32 flags was loose. In one
+       lane with dirty entries 32 and 96 only, entry 32 is picked at an odd
+       edge after one clean group, and the single clean group before 96 puts
+       its read four edges after 32's, where the rule allowed two. With 100
+       dirty entries at the start of pair 0 and 100 at the start of pair 3,
+       lane 1 starts eight edges late and the length is 206 edges, not the 198
+       of the counts.
+     - minor
+     - The specification gives each lane's read edges exactly, the length
+       formula with the condition under which it holds, and bounds for every
+       other dirty set. The Sweep section points to that rule.
+     - ``+test=lane_split`` with the rule lines of the two-lane cases
+       (``tests/cases/two_lanes.hex``, lines 8 to 11). ``+test=sweep_random
+       +seed=5`` checks the condition before the formula. To be run.
+   * - T5
+     - The bank command port gives about 33 cycles of ``sts_busy`` for a
+       sweep of a clean bank. Two lanes scan 16 groups each, so the bank's
+       busy falls at edge 17, and a check built on the released figure fails
+       on the derivative.
+     - minor
+     - The specification and the interface give the derivative's busy time,
+       17 cycles for a clean bank and ``2 x max(n0, n1) + 18`` under the
+       length formula's condition.
+     - ``+test=lane_split`` with the two-lane case of no dirty entry (line 7).
+       To be run.
+
+The derivative's other function is covered by ``+test=lane_split`` (one lane
+ending many cycles before the other, and a discard sweep over both lanes),
+``+test=sweep_reset`` (a core reset at minimum length in each cycle of a
+two-lane sweep) and ``+test=registers`` (ID 0x4C470102), all still to be run.
+The reference model's self-test checks the read-edge rule, the formula and its
+bounds, and the two-lane cases.
