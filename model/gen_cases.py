@@ -332,7 +332,7 @@ def collision_cases(rng):
 # two-lane sweeps
 # one bank's dirty set a line, with the lane counts, each lane's first and last entry
 # and the sweep's timing by the model. The lines marked rule have clean groups before
-# or between a lane's dirty entries, where the length formula does not apply.
+# or between a lane's dirty entries, where the formulas miss the length or the busy time.
 
 NO_ENTRY = 0xFFFF
 TWO_LANES_SEED = 0x2A7E
