@@ -66,15 +66,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starvation",
       "+test=sweep_discard",
       "+test=arithmetic",
-      "+test=adam",
       "+test=registers",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_minimum +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=sweep_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=sweep_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=lane_split",
+      "+test=sweep_random +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
