@@ -61,7 +61,8 @@ foreach line [split $annotation "\n"] {
   if {[regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports -quiet $name]]}]
-    if {$net ne "" && [get_full_name $net] in $clock_nets} {
+    # an output without a net, such as an adder's unused carry, is listed as a NULL net
+    if {$net ne "" && $net ne "NULL" && [get_full_name $net] in $clock_nets} {
       lappend bare [get_full_name $net]
     }
   }

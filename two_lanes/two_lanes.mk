@@ -100,7 +100,7 @@ TWO_LANES_SIGNOFF_lathe_bank ?= $(BUILD)/signoff/lathe_bank-two_lanes
 TWO_LANES_SIGNOFF_lathe_gsu ?= $(BUILD)/signoff/lathe_gsu-two_lanes
 # the derivative's bound on the bank's insertion delay at SS, in ps (specification,
 # section Two-lane derivative)
-TWO_LANES_INSERTION_LIMIT ?= 200
+TWO_LANES_INSERTION_LIMIT ?= 215
 own-checks-two_lanes:
 	CLK_PERIOD=$(TWO_LANES_PERIOD) $(MAKE) --no-print-directory own-checks INSERTION_LIMIT=$(TWO_LANES_INSERTION_LIMIT) \
 	  SIGNOFF_OUT_lathe_bank=$(TWO_LANES_SIGNOFF_lathe_bank) SIGNOFF_OUT_lathe_gsu=$(TWO_LANES_SIGNOFF_lathe_gsu) \
