@@ -33,7 +33,10 @@ help:
 	@echo "make reset-xcheck-discard   four-state reset of the discard revision's patched RTL and final netlists"
 	@echo "make own-checks-discard   the project's own layout checks on the discard revision's sign-off runs"
 	@echo "make sim-edges-discard    the edge checks on the patched RTL and testbench"
-	@echo "make signoff       all three revisions to GDS, the sign-off command at every level and the project's own checks"
+	@echo "make two-lanes-synth, two-lanes-bank-backend, two-lanes-gsu-backend   the two-lane derivative's synthesis and layout"
+	@echo "make signoff-lathe_bank-two_lanes, signoff-lathe_gsu-two_lanes   the derivative's sign-off runs"
+	@echo "make own-checks-two_lanes, handoff-clock-two_lanes   the derivative's own layout checks and clock and supply figures"
+	@echo "make signoff       all three revisions and the derivative to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make release       make signoff under the release bars, against the figures in runs/signoff.csv"
 	@echo "make ci            the checks that CI runs"
 
@@ -59,7 +62,10 @@ SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe
   signoff-lathe_bank-850 signoff-lathe_gsu-850 own-checks-850 \
   signoff-lathe_bank-discard signoff-lathe_gsu-discard lathe_bank-discard-equivalence lathe_gsu-discard-equivalence \
   scan-lathe_bank-discard scan-lathe_gsu-discard reset-xcheck-discard own-checks-discard sim-edges-discard \
-  sim-edges views pin-order
+  sim-edges views pin-order \
+  signoff-lathe_bank-two_lanes signoff-lathe_gsu-two_lanes lathe_bank-two_lanes-equivalence lathe_gsu-two_lanes-equivalence \
+  scan-lathe_bank-two_lanes scan-lathe_gsu-two_lanes reset-xcheck-two_lanes own-checks-two_lanes sim-edges-two_lanes \
+  two-lanes-views two-lanes-pin-order
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails
 # and every figure is compared with runs/signoff.csv. The command refuses --record
@@ -117,8 +123,9 @@ sim-edges-discard: discard-src
 	$(MAKE) --no-print-directory sim-edges SIM_DESIGN=designs/lathe_gsu_discard.json EDGE_OUT=$(BUILD)/sim_edges-discard \
 	  EDGE_CHECKS="$(patsubst tb/%,$(DISCARD_SRC)/tb/%,$(EDGE_CHECKS))" SIM_MODELS="$(patsubst tb/%,$(DISCARD_SRC)/tb/%,$(SIM_MODELS))"
 
-# The 850 MHz and discard revisions are built by the steps that need them, after the
-# 820 MHz runs, so that a failing round does not stop the sign-off of an earlier revision.
+# The 850 MHz and discard revisions and the two-lane derivative are built by the steps
+# that need them, after the 820 MHz runs, so that a failing round does not stop the
+# sign-off of an earlier revision.
 signoff: lathe_bank-backend lathe_gsu-backend
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

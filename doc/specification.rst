@@ -1390,3 +1390,106 @@ Events during a two-lane sweep
        lane's alone.
    * - lookups and accumulates
      - Never meet a sweep, because the lanes are closed for every command.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The derivative is laid out by the released levels' flow. Its sizes stand in
+settings files of its own (``two_lanes/lathe_bank_settings.tcl``,
+``two_lanes/lathe_gsu_settings.tcl``), which the level settings read last, so
+the released floorplans are built unchanged. The outline below is fixed by
+the derivative's first placement (run two-lanes-place-1) and was kept through
+its first full pass (run two-lanes-pass-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bank
+     - top
+   * - die, width x height
+     - 202.23 x 127.44 um
+     - 471.312 x 572.94 um
+   * - die area
+     - 25,772 um2
+     - 270,031 um2
+   * - core
+     - 200.07 x 125.28 um, 25,065 um2
+     - the die less a 1.08 um margin
+   * - utilization
+     - 53.13% placed, 54.04% routed (flow's count with taps and fill
+       excluded)
+     - not a target; the banks take 76% of the die
+   * - aspect
+     - 1.59
+     - 0.82
+
+The bank's core is its synthesized cell area, 4,183 um2 and 378 um2 more
+with scan flops, grown by the released factor of 1.12 for taps, repair and
+the tree, plus the 8,427 um2 of its SRAMs, at 54% and an aspect of 1.6. The
+SRAM band keeps the released height of 84.27 um in the middle of the core, so
+the rows above and below it grow to about 20.5 um each. Each lane lies between the
+accumulator SRAMs and the parameter SRAMs of its own pairs, so that the two
+lanes' buses do not cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west to east
+     - width
+     - pins of the SRAMs face
+   * - west channel (inputs, word registers, entry access, dirty flags)
+     - 27% of the free width
+     - 
+   * - accumulator SRAMs of pairs 0 and 2, stacked, mirrored
+     - 16.72 um
+     - east, lane 0's channel
+   * - lane 0's channel
+     - 28%
+     - 
+   * - parameter SRAMs of pairs 0 and 2, back to back
+     - 2 x 16.72 um
+     - west (pair 0) and east (pair 2)
+   * - lookup channel
+     - 14%
+     - 
+   * - parameter SRAMs of pairs 1 and 3, back to back
+     - 2 x 16.72 um
+     - west (pair 1) and east (pair 3)
+   * - lane 1's channel
+     - 28%
+     - 
+   * - accumulator SRAMs of pairs 1 and 3, stacked
+     - 16.72 um
+     - west, lane 1's channel
+   * - east strip
+     - the rest, 3%
+     - 
+
+Pins keep the released edges and order (requests, commands and status west,
+responses east, scan south), at the derivative's coordinates. The bank's own
+pin order is ``doc/lathe_bank_two_lanes_pin_order.txt``. The M5 straps keep
+the released width and pitch and move to an offset of 0.711 um, the one
+nearest the released 0.522 um that keeps every strap at least 0.34 um from
+every SRAM pin edge. Each bank's two scan chains hold 2,590 and 2,589 flops,
+and the top's chains 0 to 7 each take one bank's two chains behind the
+top's own 451 to 455 flops.
+
+The top keeps the released arrangement: two columns of four banks, channels
+of 11.61 um between the columns and 10.80 um between the rows, and the
+released strips (30.24 um west, 25.00 um east, 19.98 um north, 10.80 um
+south). The banks draw about a quarter more current than the released ones,
+and most of the top's static drop lies in the banks' M6 straps between the
+top's M7 straps that feed them. The M7 straps therefore stand at 5.4 um, half
+the released pitch, with VDD and VSS alternating every 2.7 um at the released
+width of 0.544 um. The top's drop by sign-off is then 0.75% on VDD and 0.87%
+on VSS, against 1.51% and 1.45% for the discard revision's top with the
+released grid (run two-lanes-pass-1).
+
+The bank's clock tree is built as released. Its latest arrival is 209.6 ps at
+SS and its mean 169.1 ps (run two-lanes-pass-1). The derivative's bound on the
+latest arrival is 215 ps: the released 200 ps scaled by the distance from the
+``clk`` pin, in the middle of the west edge, to the farthest corner of the
+core, 266 um against 248 um. The top balances each bank's pin against the
+top's registers that talk to the bank, from the bank's own views, as
+released.
