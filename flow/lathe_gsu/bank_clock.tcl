@@ -136,6 +136,23 @@ proc delay_bank_clock {bank registers paths aim refresh} {
       -location $location -buffer_name bank_clock -net_name bank_clock]
     eval $refresh
     set next [expr {[bank_lateness $bank $registers $paths] - $aim}]
+    # Where a level sets bank_clock_trim_sizes, a buffer that overshoots in the smallest
+    # size tries the others before it is taken away, since a stronger one adds less delay.
+    if {abs($next) >= abs($off) && [info exists ::bank_clock_trim_sizes] && $::bank_clock_trim_sizes} {
+      set name [get_full_name $buffer]
+      set best [list [expr {abs($next)}] [lindex $::bank_clock_cells 0]]
+      foreach cell [lrange $::bank_clock_cells 1 end] {
+        replace_cell [get_cells $name] $cell
+        eval $refresh
+        set trial [expr {abs([bank_lateness $bank $registers $paths] - $aim)}]
+        if {$trial < [lindex $best 0]} {
+          set best [list $trial $cell]
+        }
+      }
+      replace_cell [get_cells $name] [lindex $best 1]
+      eval $refresh
+      set next [expr {[bank_lateness $bank $registers $paths] - $aim}]
+    }
     if {abs($next) >= abs($off)} {
       remove_buffers [get_full_name $buffer]
       eval $refresh
