@@ -306,8 +306,9 @@ Two-lane derivative
 -------------------
 
 These findings concern the two-lane derivative (specification, section
-Two-lane derivative). No bench run of the derivative exists yet, so every
-covering run is still to be made.
+Two-lane derivative). The results are from the derivative's sign-off runs of
+run two-lanes-signoff-1, whose bench ran every run named below, and from its
+first placement (run two-lanes-place-1).
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +334,11 @@ covering run is still to be made.
      - ``+test=workload``: rate of the fully dirty sweep.
        ``+test=sweep_random +seed=5``: rate, lane counts and length against
        the formula. ``+test=lane_split``: dirty entries in lane 0's pairs
-       only, in lane 1's only and in both. To be run.
+       only, in lane 1's only and in both. Passed: 100.1 entries per 100
+       cycles on the fully dirty sweep, both lanes first at one edge; the
+       random sweep gave 67.15 in its slowest bank with 3,109 and 2,488
+       entries in lanes 0 and 1 over the eight banks, each bank's length
+       checked.
    * - T2
      - The area figures mixed two cell areas. 31,782 cells at 0.14 um2 give
        12,880 um2, not 13,700, and the die height left out the south strip
@@ -343,14 +348,16 @@ covering run is still to be made.
        About 14,200 um2 placed, 26,300 um2 at 54% utilization and 205 x 128 um
        for the bank, about 477 x 575 um for the top. The first placement fixes
        the outline.
-     - The derivative's first placement and its utilization check. To be run.
+     - The derivative's first placement and its utilization check: bank
+       202.23 x 127.44 um at 53.13% placed and 54.04% routed, top
+       471.31 x 572.94 um. Passed.
    * - T3
      - The function table kept the lookup latency unchanged while the
        floorplan allowed a tenth cycle.
      - minor
      - Latency stays 9 cycles for every bank.
-     - ``+test=workload``: latency figures on the derivative, 9 to 9. To be
-       run.
+     - ``+test=workload``: latency figures on the derivative, 9 to 9.
+       Passed.
    * - T4
      - The sweep's length is not a function of the two counts alone, and the
        Sweep section's rule for clean groups of 32 flags was loose. In one
@@ -366,7 +373,7 @@ covering run is still to be made.
        other dirty set. The Sweep section points to that rule.
      - ``+test=lane_split`` with the rule lines of the two-lane cases
        (``tests/cases/two_lanes.hex``, lines 8 to 11). ``+test=sweep_random
-       +seed=5`` checks the condition before the formula. To be run.
+       +seed=5`` checks the condition before the formula. Passed.
    * - T5
      - The bank command port gives about 33 cycles of ``sts_busy`` for a
        sweep of a clean bank. Two lanes scan 16 groups each, so the bank's
@@ -377,11 +384,35 @@ covering run is still to be made.
        17 cycles for a clean bank and ``2 x max(n0, n1) + 18`` under the
        length formula's condition.
      - ``+test=lane_split`` with the two-lane case of no dirty entry (line 7).
-       To be run.
+       Passed.
+   * - T6
+     - The plan keeps the released grid in the bank. With the SRAMs where the
+       two lanes put them, the released M5 strap offset left 110 SRAM supply
+       vias within 0.1 um of a pin edge, where the router's wires onto the
+       pins break the M4 spacing rule.
+     - minor
+     - The derivative's bank sets its own M5 offset, 0.711 um, which keeps
+       every strap 0.34 um or more from every SRAM pin edge; the grid stage
+       checks it.
+     - The grid stage's check and sign-off's DRC at lathe_bank-two_lanes
+       (run two-lanes-signoff-1). Passed.
+   * - T7
+     - The plan derives the top's latency at the banks as released. On the
+       larger die, routing moved bank 0 30 ps later against the top's
+       registers than the clock tree stage's estimate, more than the released
+       allowance of 24 ps, and bank 0 ended 14.6 ps late at FF.
+     - minor
+     - The derivative's top leaves every bank 32 ps early at the tree stage,
+       and a trim buffer tries every size before it is taken away.
+     - ``make clock-spread`` on the derivative's sign-off runs: -7.8 to
+       +3.2 ps at SS, +1.4 to +6.7 ps at FF (run two-lanes-clock-1).
+       Passed.
 
 The derivative's other function is covered by ``+test=lane_split`` (one lane
 ending many cycles before the other, and a discard sweep over both lanes),
 ``+test=sweep_reset`` (a core reset at minimum length in each cycle of a
-two-lane sweep) and ``+test=registers`` (ID 0x4C470102), all still to be run.
+two-lane sweep) and ``+test=registers`` (ID 0x4C470102), which passed in the
+same runs. The bench found no fault in the two-lane RTL, so the derivative's
+RTL patch holds only the lane count and the ID.
 The reference model's self-test checks the read-edge rule, the formula and its
 bounds, and the two-lane cases.

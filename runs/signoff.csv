@@ -50,6 +50,26 @@ lathe_bank-discard,setup_slack_ns,0.099123
 lathe_bank-discard,synth_cells,20194
 lathe_bank-discard,timed_endpoints,15952
 lathe_bank-discard,wire_length_um,209453
+lathe_bank-two_lanes,bench_accumulates_per_100_cycles,400
+lathe_bank-two_lanes,bench_lookup_latency_max_cycles,9
+lathe_bank-two_lanes,bench_lookup_latency_min_cycles,9
+lathe_bank-two_lanes,bench_lookups_per_100_cycles,800
+lathe_bank-two_lanes,bench_random_sweep_entries_per_100_cycles,67.15
+lathe_bank-two_lanes,bench_random_sweep_lane0_entries,3109
+lathe_bank-two_lanes,bench_random_sweep_lane1_entries,2488
+lathe_bank-two_lanes,bench_sweep_entries_per_100_cycles,100.1
+lathe_bank-two_lanes,cell_area_um2,4997.6
+lathe_bank-two_lanes,core_area_um2,25064.8
+lathe_bank-two_lanes,die_area_um2,25772.2
+lathe_bank-two_lanes,excepted_endpoints,0
+lathe_bank-two_lanes,exceptions,2
+lathe_bank-two_lanes,hold_slack_ns,0.013721
+lathe_bank-two_lanes,period_ns,1.1764
+lathe_bank-two_lanes,power_mw,45.1434
+lathe_bank-two_lanes,setup_slack_ns,0.090164
+lathe_bank-two_lanes,synth_cells,31791
+lathe_bank-two_lanes,timed_endpoints,22602
+lathe_bank-two_lanes,wire_length_um,299165
 lathe_gsu,bench_accumulates_per_100_cycles,400
 lathe_gsu,bench_lookup_latency_max_cycles,9
 lathe_gsu,bench_lookup_latency_min_cycles,9
@@ -107,3 +127,25 @@ lathe_gsu-discard,setup_slack_ns,0.186431
 lathe_gsu-discard,synth_cells,12881
 lathe_gsu-discard,timed_endpoints,20490
 lathe_gsu-discard,wire_length_um,416191
+lathe_gsu-two_lanes,bench_accumulates_per_100_cycles,400
+lathe_gsu-two_lanes,bench_lookup_latency_max_cycles,9
+lathe_gsu-two_lanes,bench_lookup_latency_min_cycles,9
+lathe_gsu-two_lanes,bench_lookups_per_100_cycles,800
+lathe_gsu-two_lanes,bench_random_sweep_entries_per_100_cycles,67.15
+lathe_gsu-two_lanes,bench_random_sweep_lane0_entries,3109
+lathe_gsu-two_lanes,bench_random_sweep_lane1_entries,2488
+lathe_gsu-two_lanes,bench_sweep_entries_per_100_cycles,100.1
+lathe_gsu-two_lanes,cell_area_um2,3288.24
+lathe_gsu-two_lanes,core_area_um2,267783
+lathe_gsu-two_lanes,die_area_um2,270033
+lathe_gsu-two_lanes,excepted_endpoints,1880
+lathe_gsu-two_lanes,exceptions,22
+lathe_gsu-two_lanes,hold_slack_ns,0.014857
+lathe_gsu-two_lanes,lookup_latency_spread_cycles,0
+lathe_gsu-two_lanes,max_delays_ns,11.1764
+lathe_gsu-two_lanes,period_ns,1.1764
+lathe_gsu-two_lanes,power_mw,368.861
+lathe_gsu-two_lanes,setup_slack_ns,0.115335
+lathe_gsu-two_lanes,synth_cells,12904
+lathe_gsu-two_lanes,timed_endpoints,20490
+lathe_gsu-two_lanes,wire_length_um,435057
