@@ -264,3 +264,72 @@ also holds 8,427 um2 of SRAM.
      - bank 3,215, top 3,155; discard bank 3,218, top 3,161 (sign-off cell
        area)
      - `Release run of release 1.2 <release-5.rst>`_
+   * - two-lanes-synth-1
+     - both, two-lane derivative
+     - synthesis at 1176.4 ps: bank 31,799 cells, top 12,912
+     - estimate met by 2 ps
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - bank 4,012, top 2,176
+     - `Two-lane derivative, first synthesis <two-lanes-synth-1.rst>`_
+   * - two-lanes-place-1
+     - lathe_bank, two-lane derivative
+     - placement: 202.23 x 127.44 um at 53.13%, 33,738 cells; the grid's M5
+       offset moved off the SRAM pin edges
+     - 0 (worst slack +110.8)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 4,561 synthesized with scan flops
+     - `Two-lane derivative, first placement of both levels <two-lanes-place-1.rst>`_
+   * - two-lanes-place-1
+     - lathe_gsu, two-lane derivative
+     - placement on the routed two-lane bank's views: 471.31 x 572.94 um,
+       17,656 cells
+     - 0 (worst slack +110.8)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - `Two-lane derivative, first placement of both levels <two-lanes-place-1.rst>`_
+   * - two-lanes-pass-1
+     - both, two-lane derivative
+     - first full pass to GDS and sign-off: every layout check passed; the
+       bank failed bench, coverage, mutants and gate-level simulation (the
+       bench patch of that moment did not build) and record, the top
+       levels and record; banks 0 and 6 over the 10 ps balance aim
+     - 0 (worst slack: bank +90.2, top +124.6)
+     - 0
+     - at FF: bank +13.7, top +13.0
+     - 0
+     - 0
+     - bank 4,998, top 3,321 (sign-off cell area)
+     - `Two-lane derivative, first full pass <two-lanes-pass-1.rst>`_
+   * - two-lanes-clock-1
+     - lathe_gsu, two-lane derivative
+     - top from the clock tree stage, three layouts: banks 32 ps early at the
+       tree stage, trim buffers of every size, hold repaired to 15 ps; banks
+       within 10 ps of the top's registers at SS and FF
+     - 0 (worst slack +115.3)
+     - 0
+     - at FF +14.9 (was +13.0, then +11.4)
+     - 0
+     - 0
+     - n/a
+     - `Two-lane derivative, the top's bank clocks and hold <two-lanes-clock-1.rst>`_
+   * - two-lanes-released-1
+     - both, released revisions
+     - ``make release`` on a fresh clone after the derivative's script
+       changes (177 min, verdicts of release 1.2), then the changed stages
+       again at a later commit; all six final DEFs equal release-5's
+     - as release-5
+     - 0
+     - as release-5
+     - 0
+     - 0
+     - as release-5
+     - `Released revisions after the derivative's script changes <two-lanes-released-1.rst>`_
