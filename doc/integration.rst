@@ -582,3 +582,76 @@ Chain 6 also takes ``u_sequencer/discard`` and chain 8 takes
      - 3,969
    * - 8
      - 941
+
+Two-lane derivative
+-------------------
+
+The derivative is a separate implementation of the engine with two Adam lanes
+in every bank (specification, section Two-lane derivative). It is not part of
+release 1.2. Software tells it by its ID, 0x4C470102, and uses it as the
+discard revision, with shorter sweeps: STATUS.busy of a sweep lasts about
+``2 x max(n0, n1) + 18`` core cycles per bank, where ``n0`` and ``n1`` are the
+dirty entries of the bank's two lanes (1,042 cycles for fully dirty banks,
+against 2,066 for one lane), and the Lathe-GSU interface, section Two-lane
+derivative, gives the exact rule. Ports, pin names, layers and edges are those
+of the released engine. The outline grows to 471.312 x 572.94 um
+(270,031 um2), and the bank to 202.23 x 127.44 um, with its own pin order in
+``doc/lathe_bank_two_lanes_pin_order.txt``. ``make two-lanes-views`` writes
+the hand-off views to ``build/views/two_lanes``.
+
+.. list-table:: Two-lane derivative, run two-lanes-signoff-1
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - discard revision (run discard-1)
+   * - engine ``clk`` insertion, SS min / max (20 ps edge)
+     - 408.0 / 524.5 ps
+     - 384.8 / 469.8 ps
+   * - the same at FF
+     - 293.5 / 384.7 ps
+     - 281.0 / 338.4 ps
+   * - mean arrival at the reference registers, ``clk`` / ``ring_clk``, SS
+     - 494.9 / 112.4 ps
+     - 457.0 / 122.1 ps
+   * - the same at FF
+     - 341.6 / 71.5 ps
+     - 313.6 / 76.4 ps
+   * - bank register arrival from the bank's pin, SS mean / latest
+     - 159.8 / 199.1 ps
+     - 154.9 / 178.9 ps
+   * - bank insertion delay, latest at SS with the BUFx4 driver
+     - 209.6 ps (bound 215 ps)
+     - 189.9 ps (bound 200 ps)
+   * - ``ring_clk`` hold limit between neighbours
+     - 40.9 ps
+     - 39.3 ps
+   * - engine power at SS, current per rail
+     - 368.9 mW, 585.5 mA
+     - 351.2 mW, 557.4 mA
+   * - static IR drop, bank + top, VDD / VSS
+     - 0.967% / 1.101%
+     - 1.917% / 1.671%
+
+The figures are from ``make handoff-clock-two_lanes`` and ``make
+own-checks-two_lanes`` on the derivative's sign-off runs. The engine's
+``clk`` insertion is 55 ps longer at SS than the released engine's, so the
+chip's tree must reach the derivative's ``clk`` pin that much earlier for the
+same port budgets. The top's M7 straps stand at half the released pitch, so a
+chip grid that joins the engine on M7 finds twice as many straps.
+
+.. list-table:: Engine scan chains of the derivative
+   :header-rows: 1
+
+   * - chain
+     - flops
+   * - 0, 2 to 7
+     - 5,634 each
+   * - 1
+     - 5,630
+   * - 8
+     - 941
+
+Each bank's two chains hold 2,590 and 2,589 flops, and each of chains 0 to 7
+takes one bank's two chains behind 451 to 455 flops of the top. A full shift
+of the longest chain takes 5,634 cycles at 10 ns.

@@ -1428,8 +1428,8 @@ The bank's core is its synthesized cell area, 4,183 um2 and 378 um2 more
 with scan flops, grown by the released factor of 1.12 for taps, repair and
 the tree, plus the 8,427 um2 of its SRAMs, at 54% and an aspect of 1.6. The
 SRAM band keeps the released height of 84.27 um in the middle of the core, so
-the rows above and below it grow to about 20.5 um each. Each lane lies between the
-accumulator SRAMs and the parameter SRAMs of its own pairs, so that the two
+the rows above and below it grow to about 20.5 um each. Each lane lies
+between the accumulator SRAMs and the parameter SRAMs of its own pairs, so that the two
 lanes' buses do not cross.
 
 .. list-table::
@@ -1484,7 +1484,7 @@ top's M7 straps that feed them. The M7 straps therefore stand at 5.4 um, half
 the released pitch, with VDD and VSS alternating every 2.7 um at the released
 width of 0.544 um. The top's drop by sign-off is then 0.75% on VDD and 0.87%
 on VSS, against 1.51% and 1.45% for the discard revision's top with the
-released grid (run two-lanes-pass-1).
+released grid (runs two-lanes-pass-1 and two-lanes-signoff-1).
 
 The bank's clock tree is built as released. Its latest arrival is 209.6 ps at
 SS and its mean 169.1 ps (run two-lanes-pass-1). The derivative's bound on the
@@ -1492,4 +1492,11 @@ latest arrival is 215 ps: the released 200 ps scaled by the distance from the
 ``clk`` pin, in the middle of the west edge, to the farthest corner of the
 core, 266 um against 248 um. The top balances each bank's pin against the
 top's registers that talk to the bank, from the bank's own views, as
-released.
+released. On the larger die, routing moves the farthest bank about 30 ps later
+against the top's registers than the clock tree stage estimates, so the
+derivative's tree stage leaves every bank 32 ps early, where the released one
+leaves 24 ps, and the routing stages trim the others with buffers of any size
+from the trim list (run two-lanes-clock-1). Every bank's registers then lie
+within 10 ps of the top's registers that talk to it, -7.8 to +3.2 ps at SS and
++1.4 to +6.7 ps at FF, and the engine's ``clk`` insertion is 408.0 to 524.5 ps
+at SS (run two-lanes-signoff-1).
