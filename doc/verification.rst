@@ -376,3 +376,309 @@ difference between the banks' clock arrival and that of the top's registers
 of -7.3 ps at SS and +5.9 ps at FF. ``make pin-order`` found the 162 pins of
 the committed order in the discard bank's abstract, and ``make
 handoff-clock-discard`` ran on the discard views and the same top run.
+
+Two-lane derivative
+-------------------
+
+The derivative's testbench is the discard revision's with
+``two_lanes/tb.patch`` applied after ``eco/discard_tb.patch``, in the copy
+that ``make two-lanes-src`` writes. Its checks follow the Lathe-GSU
+specification, section Two-lane derivative, and the reference model's
+two-lane cases (``tests/cases/two_lanes.hex``). Both design descriptions of
+the derivative run it, the bank level with ``dut.u_bank0`` as its instance.
+Sign-off takes twelve runs at most, and a list of fourteen failed its design
+check, so the derivative's ``random`` runs end with the starvation test and
+its ``arithmetic`` run takes the Adam cases. The ID check of ``registers``
+expects 0x4C470102.
+
+Sweep checks
+~~~~~~~~~~~~
+
+Every sweep that starts with no request in flight and ends as done is checked
+lane by lane at the SRAM pins, in every run. The pairs of a lane are those of
+the specification (pairs 0 and 2 for lane 0, 1 and 3 for lane 1).
+
+* Each parameter SRAM read of the sweep comes with the accumulator SRAM read of
+  the same pair and word at the same edge, and with the parameter write of
+  that word 15 edges later, except in a discard sweep, which writes no
+  parameter word.
+* Within a lane the entries rise and the reads lie at least two edges apart.
+  Every entry that the bench's model holds dirty is read once, and none that
+  it holds clean.
+* Every read falls at its edge of the specification's table of read edges,
+  counted from one edge 0 for all lanes of all banks. Where a bank's dirty set
+  meets the condition of the length formula, its length from the first to the
+  last parameter write must be ``2 x (m - 1)``.
+* The pins show neither edge 0 nor a bank's ``sts_busy``, so both are tied to
+  ``req_ready``. Edge 0 must fall the same number of edges after
+  ``req_ready`` falls in every sweep of a run (24 in every run), and
+  ``req_ready`` must rise the same number of edges after the last parameter
+  write of either lane (6). A sweep of clean banks must then hold the lanes
+  closed for 24 + 17 + 5 edges, a clean bank's busy time of 17 cycles.
+* No parameter SRAM is written outside a sweep or an entry write, so neither
+  lane writes after the bank reset of a core reset.
+
+A core reset that cuts a sweep leaves each swept entry with its stepped words
+if its parameter write was seen before edge N + 6, and with its old words
+otherwise. The next read of the entry is checked against that state.
+
+Runs
+~~~~
+
+The core cycles are those of the sign-off run given under Results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks on the derivative
+     - core cycles
+   * - ``+test=workload``
+     - as released, and in the sweep of fully dirty banks 512 parameter
+       writes by each lane of each bank, with both lanes' first writes at one
+       edge
+     - 6,057
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - as released, then the starvation test
+     - 16,240 and 16,445
+   * - ``+test=sweep_discard``
+     - as in the discard revision
+     - 41,172
+   * - ``+test=arithmetic``
+     - the lookup and accumulate cases, then every Adam case in both lanes of
+       its bank, the table sweep, six sets of corner constants over an entry
+       in each lane of every bank (c1 infinite or NaN, a denominator of
+       exactly 2^126, infinite b2 and lr, zero betas with a subnormal eps),
+       and a sweep whose moment and variance sums cancel in their near path
+       (m close to g and v close to g^2, with b1 = b2 = 1 and c1 = c2 = -1)
+       over three entries in each lane of every bank
+     - 182,034
+   * - ``+test=registers``
+     - as in the discard revision, with ID 0x4C470102 and enough dirty
+       entries that the sweeps outlast the writes made during them
+     - 15,365
+   * - ``+test=core_reset``, ``+test=ring_reset``, ``+test=reset_minimum``
+     - as released
+     - 78,634, 18,799 and 29,165
+   * - ``+test=sweep_reset +seed=4``
+     - as in the discard revision, then a core reset of minimum length at each
+       core cycle of a sweep whose lanes end far apart in banks 0 and 1 (five
+       against two entries), from five cycles before edge 0 until the lanes
+       reopen, with an entry of banks 0 and 1 read after each
+     - 102,130
+   * - ``+test=lane_split``
+     - sweeps with dirty entries in lane 0's pairs only, in lane 1's only and
+       in both; two sweeps in which one lane of the slowest bank ends 46 edges
+       before the other, once each way round; a discard sweep over both
+       lanes; the twelve lines of ``two_lanes.hex``, eight banks a sweep,
+       against their lane counts, first and last entries, length and rate;
+       and a sweep of clean banks. Every swept entry is looked up and read.
+     - 67,932
+   * - ``+test=sweep_random +seed=5``
+     - a random dirty set in every bank at a density of 25% to 100% per lane,
+       drawn from the seed alone; prints the rate and each lane's count per
+       bank and checks the length against the formula where its condition
+       holds, else against the table of read edges
+     - 12,557
+
+Results
+~~~~~~~
+
+``signoff run signoff/lathe_gsu_two_lanes.toml --only
+design,bench,coverage,mutants -j 4`` on commit 9047d46 passed its design and
+bench checks (16 of 16 items), with the figures below. Its twelve runs took
+31.2 s together in the simulator that sign-off uses. ``make sim`` with the
+derivative's description passed all twelve runs on the same copy, with the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - ``sweep_entries_per_100_cycles``, fully dirty
+     - 100.10, each bank 1,024 writes over 1,022 cycles, 512 by each lane
+     - ``workload``
+   * - ``lookup_latency_min_cycles``, ``lookup_latency_max_cycles``
+     - 9 and 9
+     - every run with lookups
+   * - ``lookups_per_100_cycles``, ``accumulates_per_100_cycles``
+     - 800 and 400
+     - ``workload``
+   * - ``random_sweep_entries_per_100_cycles``
+     - 67.15, at bank 2
+     - ``sweep_random +seed=5``
+   * - ``random_sweep_lane0_entries``, ``random_sweep_lane1_entries``
+     - 3,109 and 2,488
+     - ``sweep_random +seed=5``
+
+.. list-table:: The random sweep by bank
+   :header-rows: 1
+
+   * - bank
+     - n0
+     - n1
+     - length D, edges
+     - entries per 100 cycles
+   * - 0
+     - 478
+     - 304
+     - 954
+     - 81.87
+   * - 1
+     - 230
+     - 410
+     - 818
+     - 78.12
+   * - 2
+     - 380
+     - 130
+     - 758
+     - 67.15
+   * - 3
+     - 454
+     - 279
+     - 906
+     - 80.79
+   * - 4
+     - 368
+     - 320
+     - 734
+     - 93.60
+   * - 5
+     - 285
+     - 501
+     - 1,000
+     - 78.50
+   * - 6
+     - 408
+     - 238
+     - 814
+     - 79.24
+   * - 7
+     - 506
+     - 306
+     - 1,010
+     - 80.30
+
+Every bank of the random sweep met the formula's condition, and each length
+is ``2 x (m - 1)``. The rule lines of ``two_lanes.hex`` (lines 8 to 11) were
+checked against the table of read edges in ``lane_split``, and every read of
+every checked sweep in the twelve runs fell at its edge of that table.
+
+Faults found in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+None. The runs above used ``two_lanes/rtl.patch`` of commit afdf253, which
+sets the ID and ``ADAM_LANES`` only.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels ran ``signoff run ... --only design,bench,coverage,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, bench commit
+     - coverage
+     - all modules
+     - control logic
+   * - top, 9d4b31f
+     - lines 99.45%, branches 99.10%
+     - 27 of 30 caught, 1 proved equivalent
+     - 19 of 20 caught, 1 set aside
+   * - bank, 33aacb5
+     - lines 99.50%, branches 99.43%
+     - 29 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught
+   * - top, 9047d46
+     - lines 99.45%, branches 99.10%
+     - 29 of 30 caught, 1 proved equivalent
+     - 19 of 20 caught, 1 set aside
+   * - bank, 9047d46
+     - lines 99.50%, branches 99.43%
+     - 30 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught
+
+The lines and branches left are those of the discard revision. The first
+top run left two arithmetic survivors in lane 1 of banks 1 and 2: ``c1``
+infinite taken as NaN in the moment product, and the reciprocal's test for
+an exponent of 255 turned into one for 253, which shows only for a
+denominator of exactly 2^126. No constant group of ``tests/cases`` has
+either, and the Adam cases of one group mostly land in one lane. The first
+bank run left one in lane 1's variance sum, whose near path then shifts a
+difference with its top bit at bit 19 or below two places too far. No Adam
+case cancels that way in the variance sum. The corner constants, the Adam
+cases in both lanes and the cancellation sweep were added for them, and the
+``arithmetic`` run fails with each of the three mutants, rebuilt from the
+mutant runs that found them.
+
+The last bank run left no survivor. Two remain at the top:
+
+* The inverted clock of one dirty-flag clock gate (bank 6, group 9) is the
+  released survivor, for the reasons given under Mutants. On a copy with the
+  clock of group 9 inverted in every bank all twelve runs pass and the edge
+  checkers fail. They were run by hand (``make sim-edges`` with the
+  derivative's description, checkers and models), passing 120 checkers in
+  three runs on the derivative and failing on the copy::
+
+     EDGE FAIL lathe_gsu_tb.dut.u_bank4.u_flags.u_edge_check.u_flags: dirty flags bit 289 changed from 0 to 1 after the falling edge at 3391.561 ns
+
+* Lane 1's queue slot 0 in bank 2 loading at every edge at which its write
+  pointer is 0, not only at an issue, changes no output. Slot 0 is then free,
+  or, with eight entries in flight, it holds the oldest entry, whose write
+  takes the slot's old value at that very edge, since writes fall only on
+  edges without issue. All twelve runs pass with it.
+
+Bad inputs
+~~~~~~~~~~
+
+Each new check was seen to fail with the bench of commit 9047d46 on a copy
+of the patched RTL or of the bench. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - run
+     - first failure
+   * - a bank's busy falls when lane 0 is done
+     - ``lane_split``
+     - lanes reopened at edge 17427, before the sweep's last write at edge
+       17430
+   * - lane 1 reads on the edges between lane 0's
+     - ``workload``, ``sweep_random``
+     - bank 0, Adam lane 1 read entry 100 at edge 4530, expected 4531 by the
+       read-edge rule
+   * - every group's flags cleared by lane 0's reads
+     - ``lane_split``
+     - entry read of 0x08d0 returned its flag and accumulators after the
+       sweep
+   * - accumulator writes also write the parameter SRAM
+     - ``lane_split``
+     - parameter SRAM of pair 0 written at word 00 at edge 10824, outside a
+       sweep or entry write
+   * - lane 1's queue not reset
+     - ``sweep_reset``
+     - the command did not end
+   * - a clean bank's busy time taken as 33 in the bench
+     - ``lane_split``
+     - held the lanes closed 46 edges with every bank clean, expected 62
+   * - a cut sweep's written entries taken as unwritten in the bench
+     - ``sweep_reset``
+     - entry read of 0x0021 returned other words than the bench expected,
+       in the first cut two-lane sweep
+
+Not checked
+~~~~~~~~~~~
+
+* Edge 0 and ``sts_busy`` are tied to ``req_ready`` by distances measured in
+  each run, so a change that moved every sweep's start or end alike would
+  pass. Their distance from the command word is not checked.
+* Sweeps that a ring reset leaves unresolved, or that start with requests in
+  flight, get no lane checks. Their entries are still read and checked.
+* Sign-off's gate-level simulation of the derivative's netlists was not run
+  with this bench, and the edge checkers are not part of any make target for
+  the derivative.
