@@ -333,3 +333,16 @@ also holds 8,427 um2 of SRAM.
      - 0
      - as release-5
      - `Released revisions after the derivative's script changes <two-lanes-released-1.rst>`_
+   * - two-lanes-signoff-1
+     - both, two-lane derivative
+     - final sign-off runs on the bench of commit 9047d46 and the layouts of
+       two-lanes-clock-1: SIGNOFF PASS at ``lathe_bank-two_lanes`` (29
+       checks) and ``lathe_gsu-two_lanes`` (30 checks); both proofs
+       EQUIVALENT; every own check passed
+     - 0 (worst slack: bank +90.2, top +115.3)
+     - 0
+     - at FF: bank +13.7, top +14.9
+     - 0
+     - 0
+     - bank 4,998, top 3,288 (sign-off cell area)
+     - `Two-lane derivative, sign-off of both levels <two-lanes-signoff-1.rst>`_

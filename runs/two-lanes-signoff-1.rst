@@ -23,7 +23,8 @@ Verdicts
 
   SIGNOFF PASS lathe_bank-two_lanes: 29 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults
-  @TOP_LINE@
+  SIGNOFF PASS lathe_gsu-two_lanes: 30 passed; not applicable: frozen,
+  antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +34,22 @@ Verdicts
      - lathe_gsu-two_lanes
    * - setup at SS, func
      - +90.2 ps
-     - @TOP_SETUP@
+     - +115.3 ps
    * - hold at FF, func and shift
      - +13.7 ps
-     - @TOP_HOLD@
+     - +14.9 ps
    * - static drop, VDD / VSS
      - 0.218% / 0.233%
      - 0.748% / 0.868% (sum with the bank 0.967% / 1.101%)
    * - power at SS on the workload
      - 45.14 mW
-     - @TOP_POWER@
+     - 368.9 mW with the banks
    * - coverage, lines and branches
      - 99.50%, 99.43%
-     - @TOP_COVERAGE@
+     - 99.45%, 99.10%
    * - mutants, all and control
      - 30 of 30, 20 of 20
-     - @TOP_MUTANTS@
+     - 29 of 30, 19 of 20
    * - sweep entries per 100 cycles, fully dirty / random
      - 100.1 / 67.15
      - 100.1 / 67.15
