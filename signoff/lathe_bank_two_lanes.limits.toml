@@ -29,3 +29,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
+# outline at 54% utilization, fixed by the derivative's first placement
+[[goal]]
+figure = "die_area_um2"
+min = 25400
+max = 25850

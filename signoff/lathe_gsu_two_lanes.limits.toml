@@ -123,3 +123,7 @@ figure = "lookup_latency_spread_cycles"
 value = "bench_max_lookup_latency_max_cycles - bench_min_lookup_latency_min_cycles"
 max = 0
 
+# outline from the banks, channels under 12 um and the strips, fixed by the derivative's first placement
+[[goal]]
+figure = "die_area_um2"
+max = 270200
