@@ -1,23 +1,3 @@
-"""Plan a functional ECO from two synthesized netlists of one level.
-
-Both netlists are given as connectivity dumps (eco/netlist_dump.tcl). Every input
-of a register, clock gate or macro and every output port is a compare point. Both
-netlists are simulated from the same values at register outputs, macro outputs and
-input ports, 65,536 patterns each, with a one probability drawn for each pattern
-so that wide AND and OR conditions are met too. A point whose value differs in any
-pattern has changed, and so has every point of a new register. Synthesis
-restructures cones that kept their function, so structure is not compared. A
-change that random patterns miss is found by the proof of the final netlist
-against the patched RTL.
-
-The plan copies the patched cones of the changed points back to the first net
-that a net of the routed layout equals over every assignment of its leaves, at
-most 20 of them (register and macro names survive the layout). Random patterns
-alone once took a net without the accept term of a COMMAND write for one with it.
-It names each new register with its clock source, and is written as Tcl for
-eco/patch.tcl.
-"""
-
 import argparse
 import gzip
 import hashlib
@@ -205,6 +185,8 @@ class Simulation:
         return self.values[net]
 
 
+# random patterns alone once took a net without the accept term of a COMMAND write for
+# one with it, so a candidate net must also equal over every assignment of its leaves
 EXACT_LEAVES = 20
 
 

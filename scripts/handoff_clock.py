@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Clock and supply figures of one revision for the integration notes.
-
-Reads the engine's timing models (insertion delay at clk and ring_clk, rising
-edge at an input transition of 20 ps), the bank views' register arrival files,
-the arrivals at sign-off's reference registers (scripts/reference_arrival.tcl)
-and the top's sign-off report (power at SS, current per rail at 0.63 V). From the
-FF model it derives how much later a receiving engine's ring_clk may arrive than
-its neighbour's: the least clock-to-output at any ring_out_* pin, less the most
-hold at any ring_in_* pin and the constraints' hold uncertainty, over every
-table entry.
-
-usage: handoff_clock.py ENGINE_VIEWS BANK_VIEWS ARRIVALS SIGNOFF_REPORT
-Fails on a missing file or a line it cannot read.
-"""
 import json
 import os
 import re
