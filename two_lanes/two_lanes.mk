@@ -112,6 +112,11 @@ handoff-clock-two_lanes:
 	  HANDOFF_BANK_VIEWS=$(TWO_LANES_BANK)/views_routed SIGNOFF_OUT_lathe_gsu=$(TWO_LANES_SIGNOFF_lathe_gsu) \
 	  LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-two_lanes
 
+# the top's hold and repair buffers by class, a report
+two-lanes-buffer-classes:
+	$(MAKE) --no-print-directory buffer-classes SIGNOFF_OUT_lathe_gsu=$(TWO_LANES_SIGNOFF_lathe_gsu) \
+	  BANK_ABSTRACT=$(TWO_LANES_BANK)/views_routed/lathe_bank.lef LAYOUT_CHECKS_OUT=$(BUILD)/checks/layout-two_lanes
+
 # edge checks on the derivative's RTL and testbench
 sim-edges-two_lanes: two-lanes-src
 	$(MAKE) --no-print-directory sim-edges SIM_DESIGN=designs/lathe_gsu_two_lanes.json EDGE_OUT=$(BUILD)/sim_edges-two_lanes \
