@@ -392,8 +392,9 @@ class SweepTiming:
 
     @property
     def rate(self):
-        # the rate figure, 100 x (N - 1) over the cycles from the first to the N-th parameter write
-        return Fraction(100 * (len(self.writes) - 1), self.span) if self.span else Fraction(0)
+        # the rate figure, 100 x N over the cycles from the first to the N-th parameter write and
+        # one write slot, since the lanes write in pairs at one edge
+        return Fraction(100 * len(self.writes), self.span + READ_SPACING) if self.span else Fraction(0)
 
 
 def lane_of(entry, lanes=2):

@@ -483,7 +483,7 @@ def test_sweep_timing_full():
         assert [reads[0] for reads in timing.reads] == [4] * lanes
         assert all(b - a == 2 for reads in timing.reads for a, b in zip(reads, reads[1:]))
     timing = sweep_timing(range(BANK_ENTRIES), 2)
-    assert timing.span == 1022 and timing.rate * 1022 == 102300 and timing.rate >= 100
+    assert timing.span == 1022 and timing.rate == 100
     assert [edge for edge, _ in timing.writes[:4]] == [19, 19, 21, 21]
 
 
@@ -504,9 +504,9 @@ def test_sweep_formula():
         assert timing.counts == [n0, n1]
         assert timing.span == sweep_length([n0, n1]) == 2 * (max(n0, n1) - 1)
         assert timing.busy == sweep_busy([n0, n1]) == 2 * max(n0, n1) + 18
-        assert timing.rate * timing.span == 100 * (n0 + n1 - 1)
-    assert round(float(sweep_timing(pool[0][:215] + pool[1][:195], 2).rate), 1) == 95.6
-    assert round(float(sweep_timing(pool[0][:206] + pool[1][:204], 2).rate), 1) == 99.8
+        assert timing.rate * (timing.span + 2) == 100 * (n0 + n1)
+    assert round(float(sweep_timing(pool[0][:215] + pool[1][:195], 2).rate), 1) == 95.3
+    assert round(float(sweep_timing(pool[0][:206] + pool[1][:204], 2).rate), 1) == 99.5
 
 
 def test_sweep_clean_groups():
