@@ -126,3 +126,35 @@ sim-edges-two_lanes: two-lanes-src
 .PHONY: lathe_bank-two_lanes-equivalence lathe_gsu-two_lanes-equivalence signoff-lathe_bank-two_lanes \
   signoff-lathe_gsu-two_lanes two-lanes-views two-lanes-pin-order two-lanes-pin-order-file reset-xcheck-two_lanes \
   own-checks-two_lanes handoff-clock-two_lanes sim-edges-two_lanes
+
+# Surviving mutant 105 of the top's mutant run proved equal to lane 1's sweep queue at the
+# Adam lanes' latency. MUTANT_PROOF_SRC points the check at another patched copy, which then
+# is not rebuilt, and MUTANT_PROOF_PATCH at another mutant.
+MUTANT_PROOF_SRC ?= $(TWO_LANES_SRC)
+MUTANT_PROOF_OUT ?= $(TWO_LANES_BUILD)/mutant_proof
+MUTANT_PROOF_PATCH ?= tests/cases/mutant_105.patch
+MUTANT_PROOF_TIMEOUT ?= 120
+mutant_proof_rtl := tb/models/ICGx1_ASAP7_75t_R.v rtl/common/lathe_clock_gate.sv \
+  rtl/bank/lathe_sweep_control.sv rtl/bank/lathe_adam_lane.sv $(RTL_ARITH)
+
+mutant-proof-two_lanes: $(if $(filter $(TWO_LANES_SRC),$(MUTANT_PROOF_SRC)),two-lanes-src)
+	@rm -rf $(MUTANT_PROOF_OUT) && mkdir -p $(MUTANT_PROOF_OUT)
+	cp $(addprefix $(MUTANT_PROOF_SRC)/,$(mutant_proof_rtl)) tests/formal/sweep_queue_miter.sv \
+	  tests/formal/sweep_queue_check.v $(MUTANT_PROOF_OUT)
+
+# mutant copy under its own module name
+	patch --no-backup-if-mismatch -s -o $(MUTANT_PROOF_OUT)/mutant.sv \
+	  $(MUTANT_PROOF_OUT)/lathe_sweep_control.sv < $(MUTANT_PROOF_PATCH)
+	! cmp -s $(MUTANT_PROOF_OUT)/mutant.sv $(MUTANT_PROOF_OUT)/lathe_sweep_control.sv
+	sed 's/^module lathe_sweep_control\b/module lathe_sweep_control_mutant/' \
+	  $(MUTANT_PROOF_OUT)/mutant.sv > $(MUTANT_PROOF_OUT)/lathe_sweep_control_mutant.sv
+
+# the queue's latency as lathe_bank sets it
+	latency=$$(sed -n 's/^ *localparam int ADAM_LATENCY = \([0-9]*\);.*/\1/p' $(MUTANT_PROOF_SRC)/rtl/bank/lathe_bank.sv); \
+	  test -n "$$latency" && sed "s/@LATENCY@/$$latency/" tests/formal/sweep_queue.sby > $(MUTANT_PROOF_OUT)/sweep_queue.sby
+
+	cd $(MUTANT_PROOF_OUT) && timeout $(MUTANT_PROOF_TIMEOUT) sby -f sweep_queue.sby prove > sby.log 2>&1; \
+	  status=$$?; grep ' summary: \| DONE ' $(MUTANT_PROOF_OUT)/sby.log; \
+	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_OUT)/sby.log
+
+.PHONY: mutant-proof-two_lanes
