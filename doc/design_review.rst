@@ -407,6 +407,18 @@ first placement (run two-lanes-place-1).
      - ``make clock-spread`` on the derivative's sign-off runs: -7.8 to
        +3.2 ps at SS, +1.4 to +6.7 ps at FF (run two-lanes-clock-1).
        Passed.
+   * - T8
+     - The top's mutant run left survivor 105, lane 1's queue slot 0 in bank 2
+       loading at every edge at which its push pointer is 0. No bench run
+       fails on it, and the argument that it changes no output was made by
+       hand only.
+     - minor
+     - No change to the design. The mutant is proved equal to the sweep
+       control at every output the bank reads, with the Adam lanes' valid
+       pipeline as the only environment.
+     - ``make mutant-proof-two_lanes`` (Verification, section Mutant 105
+       proof). Passed by k-induction in 2 seconds on a copy of the patched
+       sources, and fails on ``tests/cases/mutant_105_bad.patch``.
 
 The derivative's other function is covered by ``+test=lane_split`` (one lane
 ending many cycles before the other, and a discard sweep over both lanes),

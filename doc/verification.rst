@@ -630,7 +630,103 @@ The last bank run left no survivor. Two remain at the top:
   pointer is 0, not only at an issue, changes no output. Slot 0 is then free,
   or, with eight entries in flight, it holds the oldest entry, whose write
   takes the slot's old value at that very edge, since writes fall only on
-  edges without issue. All twelve runs pass with it.
+  edges without issue. All twelve runs pass with it, and the proof below
+  shows it equal to the design at every output that the bank reads.
+
+Mutant 105 proof
+~~~~~~~~~~~~~~~~
+
+``make mutant-proof-two_lanes`` proves the top's survivor 105 equal to the
+derivative's ``lathe_sweep_control``. It copies the sweep control, the clock
+gate, its cell's simulation model (``tb/models``) and the Adam lane from the
+derivative's patched sources, applies ``tests/cases/mutant_105.patch`` to a
+second copy of the sweep control, and runs ``tests/formal/sweep_queue.sby``
+in ``build/two_lanes/mutant_proof``. The miter
+(``tests/formal/sweep_queue_miter.sv``) gives both copies the same inputs with
+``LANES = 2`` and the ``LATENCY`` that ``lathe_bank`` sets (14). Each lane's
+``write_valid`` comes from an instance of ``lathe_adam_lane`` whose
+``in_valid`` is the original's ``feed_valid``, as in the bank, so the
+write 15 edges after each issue is the RTL's own and is not assumed. Every
+other input is free after a reset in the first cycle, including ``rst``,
+``scan_en``, ``sweep_start``, ``entry_start`` and the dirty scan's outputs,
+which allows more than the bank does. The clock gates run on the cell model,
+a latch open while the clock is low and an AND, in the proof tool's
+multiclock mode with two steps a cycle, and the inputs change with the rising
+edge as register outputs do. The proof has no assumption.
+
+From the cycle after the first reset it asserts:
+
+* ``issue``, ``feed_valid`` and ``sts_busy`` equal in every cycle,
+* each lane's ``write_entry`` equal in every cycle in which that lane's
+  ``write_valid`` is set,
+* the two assertions of ``lathe_sweep_control`` (no issue with a full queue,
+  no write with an empty one) in both copies,
+* invariants that make the proof inductive: each lane's count equals the
+  issues of the last 15 edges held in ``feed_valid`` and the Adam lane's
+  valid pipeline, no two of them at adjacent edges, the pointers differ by
+  the count, both copies hold the same pointers, counts and phase, and every
+  slot still to be written back holds the same entry in both.
+
+It passed by k-induction at a depth of 8 steps (4 cycles) with yices, in
+2 seconds, on a copy of ``build/two_lanes/src`` made at commit f5b8d78.
+A PDR engine had not finished after 400 seconds with or without the
+invariants, so the unbounded result rests on the induction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the proof relies on
+     - what backs it
+   * - ``write_valid`` of each lane is that lane's ``feed_valid`` after the
+       Adam lane's valid pipeline, reset by the same ``rst``
+     - ``lathe_bank`` connects ``feed_valid`` to ``in_valid`` and
+       ``out_valid`` to the sweep control's ``write_valid``. The pipeline
+       itself is in the proof.
+   * - ``write_entry`` matters only while the lane's ``write_valid`` is set
+     - ``lathe_bank_memory`` reads ``sweep_write_entry`` only through
+       ``sweep_write_hit``, which includes ``sweep_write`` of the same lane,
+       in the parameter SRAM's enable, write and address. This was read in
+       the RTL and is not proved.
+   * - the queue's ``LATENCY`` equals the Adam lane's latency
+     - ``lathe_bank`` copies it by hand. The proof reads the bank's copy and
+       the Adam lane's own pipeline, and its invariants fail if they differ.
+   * - the clock gate behaves as the cell's simulation model
+     - the model in ``tb/models`` is the one every simulation of the RTL
+       uses. The netlists are proved equal to the RTL in the equivalence
+       runs.
+
+``write_entry`` is not equal in every cycle. The ``every_cycle`` task of the
+same file (``sby -f sweep_queue.sby every_cycle`` in the proof's folder) adds
+that assertion and fails at step 3, right after the reset. The
+mutant reloads slot 0 of lane 1 whenever the push pointer is 0, so an idle
+queue shows a new ``pick_entry`` at ``write_entry[1]`` while ``write_valid``
+is low. In the bank this happens at a lane-1 sweep's first pick and reaches
+no SRAM pin, for the reason in the table.
+
+The check was seen to fail on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``MUTANT_PROOF_PATCH=tests/cases/mutant_105_bad.patch``, slot 0 of
+       lane 1 loaded at issues into slot 1
+     - base case fails at step 7 on the invariant (an entry still to be
+       written differs). A 60-step bounded run that goes on after a failure,
+       made by hand, then fails the ``write_entry`` assertion at step 35,
+       at the write of an entry that the copy's slot 0 has lost.
+   * - a patch that does not apply (``two_lanes/rtl.patch``)
+     - the patch step fails
+   * - ``MUTANT_PROOF_TIMEOUT=0.5``
+     - the timeout stops the proof and the target fails
+   * - ``PATH=/usr/bin:/bin``, without the proof tool
+     - the target fails
+
+These runs read a copy of the patched sources outside ``build/two_lanes``
+(``MUTANT_PROOF_SRC`` and ``MUTANT_PROOF_OUT`` set), and the target has not
+yet run in ``build/two_lanes`` itself. Scan chains are stitched after placement, so ``scan_en`` reaches only the clock
+gates here.
 
 Bad inputs
 ~~~~~~~~~~
