@@ -668,7 +668,8 @@ From the cycle after the first reset it asserts:
   slot still to be written back holds the same entry in both.
 
 It passed by k-induction at a depth of 8 steps (4 cycles) with yices, in
-2 seconds, on a copy of ``build/two_lanes/src`` made at commit f5b8d78.
+2 seconds, on a copy of ``build/two_lanes/src`` whose files read by the
+proof equal the patches applied at commit 2e893a4.
 A PDR engine had not finished after 400 seconds with or without the
 invariants, so the unbounded result rests on the induction.
 
