@@ -54,10 +54,10 @@ lathe_bank-two_lanes,bench_accumulates_per_100_cycles,400
 lathe_bank-two_lanes,bench_lookup_latency_max_cycles,9
 lathe_bank-two_lanes,bench_lookup_latency_min_cycles,9
 lathe_bank-two_lanes,bench_lookups_per_100_cycles,800
-lathe_bank-two_lanes,bench_random_sweep_entries_per_100_cycles,67.15
+lathe_bank-two_lanes,bench_random_sweep_entries_per_100_cycles,67.11
 lathe_bank-two_lanes,bench_random_sweep_lane0_entries,3109
 lathe_bank-two_lanes,bench_random_sweep_lane1_entries,2488
-lathe_bank-two_lanes,bench_sweep_entries_per_100_cycles,100.1
+lathe_bank-two_lanes,bench_sweep_entries_per_100_cycles,100
 lathe_bank-two_lanes,cell_area_um2,4997.6
 lathe_bank-two_lanes,core_area_um2,25064.8
 lathe_bank-two_lanes,die_area_um2,25772.2
@@ -131,10 +131,10 @@ lathe_gsu-two_lanes,bench_accumulates_per_100_cycles,400
 lathe_gsu-two_lanes,bench_lookup_latency_max_cycles,9
 lathe_gsu-two_lanes,bench_lookup_latency_min_cycles,9
 lathe_gsu-two_lanes,bench_lookups_per_100_cycles,800
-lathe_gsu-two_lanes,bench_random_sweep_entries_per_100_cycles,67.15
+lathe_gsu-two_lanes,bench_random_sweep_entries_per_100_cycles,67.11
 lathe_gsu-two_lanes,bench_random_sweep_lane0_entries,3109
 lathe_gsu-two_lanes,bench_random_sweep_lane1_entries,2488
-lathe_gsu-two_lanes,bench_sweep_entries_per_100_cycles,100.1
+lathe_gsu-two_lanes,bench_sweep_entries_per_100_cycles,100
 lathe_gsu-two_lanes,cell_area_um2,3288.24
 lathe_gsu-two_lanes,core_area_um2,267783
 lathe_gsu-two_lanes,die_area_um2,270033
