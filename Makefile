@@ -37,6 +37,7 @@ help:
 	@echo "make signoff-lathe_bank-two_lanes, signoff-lathe_gsu-two_lanes   the derivative's sign-off runs"
 	@echo "make own-checks-two_lanes, handoff-clock-two_lanes   the derivative's own layout checks and clock and supply figures"
 	@echo "make two-lanes-buffer-classes   the derivative top's hold and repair buffers by class"
+	@echo "make mutant-proof-two_lanes   the proof of the derivative top's surviving sweep-queue mutant"
 	@echo "make signoff       all three revisions and the derivative to GDS, the sign-off command at every level and the project's own checks"
 	@echo "make release       make signoff under the release bars, against the figures in runs/signoff.csv"
 	@echo "make ci            the checks that CI runs"
@@ -66,7 +67,7 @@ SIGNOFF_STEPS := signoff-lathe_bank signoff-lathe_gsu scan-lathe_bank scan-lathe
   sim-edges views pin-order \
   signoff-lathe_bank-two_lanes signoff-lathe_gsu-two_lanes lathe_bank-two_lanes-equivalence lathe_gsu-two_lanes-equivalence \
   scan-lathe_bank-two_lanes scan-lathe_gsu-two_lanes reset-xcheck-two_lanes own-checks-two_lanes sim-edges-two_lanes \
-  two-lanes-views two-lanes-pin-order two-lanes-buffer-classes
+  two-lanes-views two-lanes-pin-order two-lanes-buffer-classes mutant-proof-two_lanes
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails
 # and every figure is compared with runs/signoff.csv. The command refuses --record

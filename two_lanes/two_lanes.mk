@@ -143,8 +143,9 @@ mutant-proof-two_lanes: $(if $(filter $(TWO_LANES_SRC),$(MUTANT_PROOF_SRC)),two-
 	  tests/formal/sweep_queue_check.v $(MUTANT_PROOF_OUT)
 
 # mutant copy under its own module name
-	patch --no-backup-if-mismatch -s -o $(MUTANT_PROOF_OUT)/mutant.sv \
-	  $(MUTANT_PROOF_OUT)/lathe_sweep_control.sv < $(MUTANT_PROOF_PATCH)
+# patch refuses an output path through a link, such as a build folder that is one
+	patch --no-backup-if-mismatch -s -o - $(MUTANT_PROOF_OUT)/lathe_sweep_control.sv \
+	  < $(MUTANT_PROOF_PATCH) > $(MUTANT_PROOF_OUT)/mutant.sv
 	! cmp -s $(MUTANT_PROOF_OUT)/mutant.sv $(MUTANT_PROOF_OUT)/lathe_sweep_control.sv
 	sed 's/^module lathe_sweep_control\b/module lathe_sweep_control_mutant/' \
 	  $(MUTANT_PROOF_OUT)/mutant.sv > $(MUTANT_PROOF_OUT)/lathe_sweep_control_mutant.sv
@@ -153,7 +154,7 @@ mutant-proof-two_lanes: $(if $(filter $(TWO_LANES_SRC),$(MUTANT_PROOF_SRC)),two-
 	latency=$$(sed -n 's/^ *localparam int ADAM_LATENCY = \([0-9]*\);.*/\1/p' $(MUTANT_PROOF_SRC)/rtl/bank/lathe_bank.sv); \
 	  test -n "$$latency" && sed "s/@LATENCY@/$$latency/" tests/formal/sweep_queue.sby > $(MUTANT_PROOF_OUT)/sweep_queue.sby
 
-	cd $(MUTANT_PROOF_OUT) && timeout $(MUTANT_PROOF_TIMEOUT) sby -f sweep_queue.sby prove > sby.log 2>&1; \
+	(cd $(MUTANT_PROOF_OUT) && timeout $(MUTANT_PROOF_TIMEOUT) sby -f sweep_queue.sby prove > sby.log 2>&1); \
 	  status=$$?; grep ' summary: \| DONE ' $(MUTANT_PROOF_OUT)/sby.log; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_OUT)/sby.log
 
