@@ -1303,7 +1303,7 @@ gives the figures below.
    * - ``sts_busy`` high, from edge 0 to its fall
      - ``2 x m + 18``, or 17 with no dirty entry
    * - rate of the bank
-     - ``100 x (n0 + n1 - 1) / (2 x (m - 1))``
+     - ``100 x (n0 + n1) / (2 x m)``
 
 For every dirty set, ``2 x (m - 1) <= D <= 2 x (m - 1) + C``, where ``C`` is
 the larger of the two lanes' numbers of clean groups before their last dirty
@@ -1322,7 +1322,7 @@ of pair 3, lane 1 first reads at edge 12 and ``D`` is 206 edges, not 198.
    * - 512 and 512, fully dirty bank
      - 1,022
      - 1,042
-     - 100.10
+     - 100.00
    * - 512 and 0
      - 1,022
      - 1,042
@@ -1330,28 +1330,33 @@ of pair 3, lane 1 first reads at edge 12 and ``D`` is 206 edges, not 198.
    * - 215 and 195, no clean group
      - 428
      - 448
-     - 95.56
+     - 95.35
    * - 206 and 204, no clean group
      - 410
      - 430
-     - 99.76
+     - 99.51
    * - 0 and 0
      - none
      - 17
      - none
 
-The sweep rate is measured as released: for each bank ``100 x (N - 1)`` over
-``D``, with ``N = n0 + n1`` the bank's parameter SRAM writes in the sweep, and
-the figure is the lowest over the eight banks. The bound of at least 100 is
-taken on a sweep of fully dirty banks. The workload accumulates into all 8,192
-entries first, so each lane of each bank holds 512 dirty entries and both
-lanes take their first entry at edge 4, and the figure is then
-``100 x 1,023 / 1,022 = 100.10``. A lane that started two cycles late would
-give ``100 x 1,023 / 1,024 = 99.90``. A sweep of randomly dirtied entries
-reports its rate with each bank's ``n0`` and ``n1`` and is checked against the
-length above, not against the bound, because a bank whose lanes hold unequal
-counts runs under 100. A bench applies the formula only after it has checked
-the condition on its dirty set, and otherwise the table of read edges.
+The sweep rate of a bank is ``100 x N`` over ``D + 2``, with ``N = n0 + n1``
+the bank's parameter SRAM writes in the sweep, and the figure is the lowest
+over the eight banks. The two edges added to ``D`` are the write slot of the
+last entry. The released form, ``100 x (N - 1)`` over ``D``, is exact for one
+lane, which writes one entry at a time. Two lanes write in pairs at one edge,
+and that form then counts one write of the first pair over no cycle, which
+gives more than the lanes can retire (100.10 for a fully dirty bank). The bound
+of at least 100 is taken on a sweep of fully dirty banks. The workload
+accumulates into all 8,192 entries first, so each lane of each bank holds 512
+dirty entries and both lanes take their first entry at edge 4, and the figure
+is then ``100 x 1,024 / 1,024 = 100.00``. A lane that started one read slot
+(two cycles) late would give ``100 x 1,024 / 1,026 = 99.81``. A sweep of
+randomly dirtied entries reports its rate with each bank's ``n0`` and ``n1``
+and is checked against the length above, not against the bound, because a bank
+whose lanes hold unequal counts runs under 100. A bench applies the formula
+only after it has checked the condition on its dirty set, and otherwise the
+table of read edges.
 
 Events during a two-lane sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
