@@ -422,6 +422,67 @@ A core reset that cuts a sweep leaves each swept entry with its stepped words
 if its parameter write was seen before edge N + 6, and with its old words
 otherwise. The next read of the entry is checked against that state.
 
+Sweep rates
+~~~~~~~~~~~
+
+Both sweep rates are taken bank by bank, and each figure is the lowest over
+the eight banks. A bank's rate is ``100 x N / (D + 2)``, where ``N`` is its
+number of parameter SRAM writes in the sweep and ``D`` the number of edges
+from the first of them to the last. The two edges added to ``D`` are the
+write slot of the last entry. The fully dirty figure
+(``sweep_entries_per_100_cycles``, run ``workload``) counts the writes seen at
+the SRAM pins. The random figure (``random_sweep_entries_per_100_cycles``, run
+``sweep_random``) counts the reads that keep to the read-edge rule and places
+each write 15 edges after its read, so a bank that breaks the rule reports a
+rate over the start of its sweep only.
+
+The lanes write in pairs at one edge, so ``D + 2`` is the number of cycles
+the bank's writes took, and ``N`` cannot exceed it because two lanes retire
+at most one entry a cycle. A fully dirty bank gives 1,024 writes over 1,024
+cycles, 100.00. The released form, ``100 x (N - 1) / D``, is exact for one
+lane, which writes one entry at a time. With paired writes it counts one
+write of the first pair over no cycle, and it gave 100.10 (1,023 over 1,022)
+on the derivative, more than the lanes can retire, so it was not kept. A lane
+that loses one read slot adds two edges, and the figure falls to 1,024 over
+1,026, 99.81, below the bound of 100.
+
+This was run on a copy of the derivative's patched RTL in which lane 1 of
+every bank holds its issue for one read slot at its local entry 100, once in
+each sweep (a flag in ``lathe_sweep_control`` set by the held slot and cleared
+at the sweep's start). The copy is not kept. Both copies were run with
+``signoff run ... --only bench,goals -j 4`` on a copy of the derivative's
+configuration and description pointed at them, with the bench of commit
+f5b8d78 and the cases of commit 117431c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - bench items
+     - ``sweep_entries_per_100_cycles``
+     - ``random_sweep_entries_per_100_cycles``
+   * - derivative
+     - 16 of 16 passed
+     - 100.00, 1,024 writes over 1,022 edges in every bank
+     - 67.11, at bank 2
+   * - lane 1 one read slot late
+     - 11 of 16 passed
+     - 99.81, 1,024 writes over 1,024 edges in every bank
+     - 56.49, at bank 0, over the start of the sweep
+
+On the broken copy ``workload``, ``arithmetic``, ``registers``,
+``lane_split`` and ``sweep_random`` failed on the read-edge rule, in
+``workload`` with::
+
+   sweep: bank 0, Adam lane 1 read entry 164 at edge 4733, expected 4731 by the read-edge rule
+
+``registers``, ``lane_split`` and ``sweep_random`` also failed the length
+formula, and ``lane_split`` the figures of lines 0 and 2 of
+``two_lanes.hex``. The other seven runs passed. Sign-off's goals check met the
+bound with 100 on the derivative. On the broken copy it took no sweep figure
+from the failed runs and failed for that reason, so the 99.81 was read from
+the ``workload`` log.
+
 Runs
 ~~~~
 
@@ -491,6 +552,10 @@ bench checks (16 of 16 items), with the figures below. Its twelve runs took
 derivative's description passed all twelve runs on the same copy, with the
 same figures.
 
+That bench formed both sweep rates by the released form. The rows below give
+them beside the rates of the present form, from the run of the derivative's
+copy under Sweep rates, whose lengths and lane counts are the same.
+
 .. list-table::
    :header-rows: 1
 
@@ -498,7 +563,8 @@ same figures.
      - value
      - run
    * - ``sweep_entries_per_100_cycles``, fully dirty
-     - 100.10, each bank 1,024 writes over 1,022 cycles, 512 by each lane
+     - 100.10 by the released form, 100.00 by the present one, each bank
+       1,024 writes over 1,022 cycles, 512 by each lane
      - ``workload``
    * - ``lookup_latency_min_cycles``, ``lookup_latency_max_cycles``
      - 9 and 9
@@ -507,7 +573,7 @@ same figures.
      - 800 and 400
      - ``workload``
    * - ``random_sweep_entries_per_100_cycles``
-     - 67.15, at bank 2
+     - 67.15 by the released form, 67.11 by the present one, at bank 2
      - ``sweep_random +seed=5``
    * - ``random_sweep_lane0_entries``, ``random_sweep_lane1_entries``
      - 3,109 and 2,488
@@ -520,47 +586,56 @@ same figures.
      - n0
      - n1
      - length D, edges
-     - entries per 100 cycles
+     - entries per 100 cycles, released form
+     - present form
    * - 0
      - 478
      - 304
      - 954
      - 81.87
+     - 81.80
    * - 1
      - 230
      - 410
      - 818
      - 78.12
+     - 78.05
    * - 2
      - 380
      - 130
      - 758
      - 67.15
+     - 67.11
    * - 3
      - 454
      - 279
      - 906
      - 80.79
+     - 80.73
    * - 4
      - 368
      - 320
      - 734
      - 93.60
+     - 93.48
    * - 5
      - 285
      - 501
      - 1,000
      - 78.50
+     - 78.44
    * - 6
      - 408
      - 238
      - 814
      - 79.24
+     - 79.17
    * - 7
      - 506
      - 306
      - 1,010
      - 80.30
+     - 80.24
 
 Every bank of the random sweep met the formula's condition, and each length
 is ``2 x (m - 1)``. The rule lines of ``two_lanes.hex`` (lines 8 to 11) were
