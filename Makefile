@@ -136,7 +136,7 @@ signoff: lathe_bank-backend lathe_gsu-backend
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-# release: every level of all three revisions under the release bars
+# release: every level of the three revisions and the derivative under the release bars
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
