@@ -307,8 +307,9 @@ Two-lane derivative
 
 These findings concern the two-lane derivative (specification, section
 Two-lane derivative). The results are from the derivative's sign-off runs of
-run two-lanes-signoff-1, whose bench ran every run named below, and from its
-first placement (run two-lanes-place-1).
+run two-lanes-signoff-1, whose bench ran every run named below, repeated under
+the release bars by run release-6 (where a row names it), and from its first
+placement (run two-lanes-place-1).
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +324,9 @@ first placement (run two-lanes-place-1).
      - Each lane is tied to its own SRAM pairs, so a bank sweeps one entry per
        cycle only while both lanes have dirty entries. With 215 dirty entries
        in lane 0's pairs and 195 in lane 1's, the last 20 go at one per two
-       cycles, and the rate is 100 x 409 / 428 = 95.6 against the bound of
-       100. Even 206 against 204 gives 99.8.
+       cycles, and the rate is 100 x 410 / 430 = 95.3 against the bound of
+       100 (writes over the span plus one write slot). Even 206 against 204
+       gives 99.5.
      - serious
      - The bound is measured on a sweep of fully dirty banks, 512 dirty
        entries per lane after the workload has accumulated into all 8,192
@@ -334,11 +336,12 @@ first placement (run two-lanes-place-1).
      - ``+test=workload``: rate of the fully dirty sweep.
        ``+test=sweep_random +seed=5``: rate, lane counts and length against
        the formula. ``+test=lane_split``: dirty entries in lane 0's pairs
-       only, in lane 1's only and in both. Passed: 100.1 entries per 100
-       cycles on the fully dirty sweep, both lanes first at one edge; the
-       random sweep gave 67.15 in its slowest bank with 3,109 and 2,488
-       entries in lanes 0 and 1 over the eight banks, each bank's length
-       checked.
+       only, in lane 1's only and in both. Passed in run release-6: 100
+       entries per 100 cycles on the fully dirty sweep, both lanes first at
+       one edge; the random sweep gave 67.11 in its slowest bank with 3,109
+       and 2,488 entries in lanes 0 and 1 over the eight banks, each bank's
+       length checked. Run two-lanes-signoff-1 read 100.1 and 67.15 with the
+       released one-lane form, which the verification notes replace.
    * - T2
      - The area figures mixed two cell areas. 31,782 cells at 0.14 um2 give
        12,880 um2, not 13,700, and the die height left out the south strip

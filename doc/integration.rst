@@ -587,19 +587,19 @@ Two-lane derivative
 -------------------
 
 The derivative is a separate implementation of the engine with two Adam lanes
-in every bank (specification, section Two-lane derivative). It is not part of
-release 1.2. Software tells it by its ID, 0x4C470102, and uses it as the
+in every bank (specification, section Two-lane derivative). It is part of
+release 1.3. Software tells it by its ID, 0x4C470102, and uses it as the
 discard revision, with shorter sweeps: STATUS.busy of a sweep lasts about
 ``2 x max(n0, n1) + 18`` core cycles per bank, where ``n0`` and ``n1`` are the
 dirty entries of the bank's two lanes (1,042 cycles for fully dirty banks,
 against 2,066 for one lane), and the Lathe-GSU interface, section Two-lane
 derivative, gives the exact rule. Ports, pin names, layers and edges are those
 of the released engine. The outline grows to 471.312 x 572.94 um
-(270,031 um2), and the bank to 202.23 x 127.44 um, with its own pin order in
+(270,033 um2), and the bank to 202.23 x 127.44 um, with its own pin order in
 ``doc/lathe_bank_two_lanes_pin_order.txt``. ``make two-lanes-views`` writes
 the hand-off views to ``build/views/two_lanes``.
 
-.. list-table:: Two-lane derivative, run two-lanes-signoff-1
+.. list-table:: Two-lane derivative, run release-6
    :header-rows: 1
 
    * - figure
@@ -633,8 +633,9 @@ the hand-off views to ``build/views/two_lanes``.
      - 0.967% / 1.101%
      - 1.917% / 1.671%
 
-The figures are from ``make handoff-clock-two_lanes`` and ``make
-own-checks-two_lanes`` on the derivative's sign-off runs. The engine's
+The figures are from ``make own-checks-two_lanes`` in run release-6 and
+``make handoff-clock-two_lanes`` on that run's build, and equal those of run
+two-lanes-signoff-1. The engine's
 ``clk`` insertion is 55 ps longer at SS than the released engine's, so the
 chip's tree must reach the derivative's ``clk`` pin that much earlier for the
 same port budgets. The top's M7 straps stand at half the released pitch, so a

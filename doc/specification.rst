@@ -1417,7 +1417,7 @@ its first full pass (run two-lanes-pass-1).
      - 471.312 x 572.94 um
    * - die area
      - 25,772 um2
-     - 270,031 um2
+     - 270,033 um2
    * - core
      - 200.07 x 125.28 um, 25,065 um2
      - the die less a 1.08 um margin

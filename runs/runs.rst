@@ -346,3 +346,20 @@ also holds 8,427 um2 of SRAM.
      - 0
      - bank 4,998, top 3,288 (sign-off cell area)
      - `Two-lane derivative, sign-off of both levels <two-lanes-signoff-1.rst>`_
+   * - release-6
+     - both, three revisions and the two-lane derivative
+     - ``make release`` from a clean checkout of commit 6344d21, 248 min, one
+       job at 8 threads; SIGNOFF PASS at seven levels, the derivative's with
+       its die_area goals; the 850 MHz top failed only its open ``frozen``
+       row (``make lathe_gsu-eco-unchanged`` passed); every own check and
+       proof passed; all eight final DEFs equal earlier runs'; release 1.3
+     - 0 (worst slack: 820 MHz bank +99.8, top +220.4; 850 MHz bank +97.8,
+       top +194.5; discard bank +99.1, top +186.4; derivative bank +90.2,
+       top +115.3)
+     - 0
+     - at FF: 820 MHz top +13.0, bank +14.8; 850 MHz top +13.0, bank +14.6;
+       discard top +12.8, bank +14.5; derivative top +14.9, bank +13.7
+     - 0
+     - 0
+     - as release-5; derivative bank 4,998, top 3,288 (sign-off cell area)
+     - `Release run of release 1.3 <release-6.rst>`_
