@@ -744,7 +744,8 @@ From the cycle after the first reset it asserts:
 
 It passed by k-induction at a depth of 8 steps (4 cycles) with yices, in
 2 seconds, on a copy of ``build/two_lanes/src`` whose files read by the
-proof equal the patches applied at commit 2e893a4.
+proof equal the patches applied at commit 2e893a4. It passed again as a
+step of ``make release`` in run release-6, on commit 6344d21's patched copy.
 A PDR engine had not finished after 400 seconds with or without the
 invariants, so the unbounded result rests on the induction.
 
