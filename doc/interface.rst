@@ -332,7 +332,7 @@ the slowest bank sets the command's length.
      - 33
      - 17
    * - ``n`` in one lane, ``n0`` and ``n1`` in two, without clean groups of 32
-       flags between them
+       flags between them, and with one lane at most 16 after them
      - ``2 x n + 18``
      - ``2 x max(n0, n1) + 18``
    * - every entry (1,024, or 512 in each lane)

@@ -526,9 +526,10 @@ Word registers: 0 lr, 1 eps, 2 b1 [15:0] and c1 [31:16], 3 b2 [15:0] and
 c2 [31:16], 4 to 10 the entry words 0 to 6. ``sts_busy`` is driven from a
 register. It rises at the edge after the bank input register takes a sweep or
 entry command, and falls at the edge after the command's last SRAM write or
-read: an entry command holds it for one cycle, a sweep of a bank with no dirty
-entry for about 33 cycles. The bank ignores every command, of any op, that
-arrives while ``sts_busy`` is high. ``sts_data`` is taken at the read and is
+read, or for a sweep after its scan of the flags if that ends later: an entry
+command holds it for one cycle, a sweep of a bank with no dirty entry for about
+33 cycles. The bank ignores every command, of any op, that arrives while
+``sts_busy`` is high. ``sts_data`` is taken at the read and is
 cleared by reset. Word register 10 keeps bit 0 only.
 
 The sequencer sends one command word a cycle. For a sweep it writes the four
@@ -1278,9 +1279,12 @@ at 0:
 With one lane the same rule holds over 32 groups.
 
 The sweep ends when both lanes are done. The bank's ``sts_busy`` falls at the
-edge after the last parameter SRAM write of either lane, or at edge 17 when no
-entry is dirty (33 with one lane). A lane that runs out of dirty entries first
-stays idle, and the other lane goes on alone at one entry every two cycles.
+edge after the later of the last parameter SRAM write of either lane and the
+load of each lane's last group of flags. A scan loads the next group one edge
+after it loads a clean group or picks the last dirty entry of a group, so with
+no dirty entry ``sts_busy`` falls at edge 17 (33 with one lane). A lane that
+runs out of dirty entries first stays idle, and the other lane goes on alone at
+one entry every two cycles.
 
 Sweep length
 ~~~~~~~~~~~~
@@ -1291,7 +1295,8 @@ taken. Let ``n0`` and ``n1`` be the dirty entries of lane 0 and lane 1 when the
 sweep starts, and ``m = max(n0, n1)``. When no clean group lies between two
 dirty entries of a lane and at most one lies before a lane's first, each lane
 with ``n`` dirty entries reads at edges 4, 6 and so on to ``2n + 2``, which
-gives the figures below.
+gives the figures below. The busy figures also require at most 16 clean groups
+after a lane's last dirty entry, which two lanes always meet.
 
 .. list-table::
    :header-rows: 1
