@@ -268,8 +268,9 @@ the next, and the chip's ring controller closes the chain. Every engine on one
 ring must share ``ring_clk`` and ``ring_rst_n``, because ``ring_out`` has no
 ready of its own and a station in reset refuses frames through
 ``ring_out_ready``. Each engine's ``ring_id`` is tied to its engine number.
-Frames in flight are dropped by a ring reset, and the controller must resend
-them.
+Frames in flight are dropped by a ring reset, and the controller resends them.
+A dropped COMMAND write may already have started its command, which then runs
+to its end, so resending it runs the command again.
 
 Requests and features
 ---------------------

@@ -128,9 +128,10 @@ values.
 
 A ring reset alone (``ring_rst_n`` low for at least 8 ring cycles) lowers
 ``ring_out_valid`` and ``ring_out_ready``, drops frames in flight and resets
-every ring register. A command already in the core runs to its end, and
-STATUS.busy after the reset is clear; COMMAND writes are refused until the
-core's busy and acknowledge are seen low.
+every ring register. A command already in the core, also one whose COMMAND
+write's response the reset dropped, runs to its end, and STATUS.busy after the
+reset is clear; COMMAND writes are refused until the core's busy and
+acknowledge are seen low.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 transfer after a reset can be made in the first cycle in which the ready is

@@ -836,8 +836,9 @@ arbiter pointers to 0, and ends a command in progress, which the ring shows as
 aborted. Its effect on SRAM contents may be partial. Ring registers keep their
 values. A ring reset alone lowers ``ring_out_valid`` and ``ring_out_ready``,
 drops frames in flight and resets the ring registers. A command already in the
-core runs to its end, and the ring accepts no new command before it sees the
-core's ``busy`` and ``ack`` low.
+core, also one whose COMMAND write's response the reset dropped, runs to its
+end, and the ring accepts no new command before it sees the core's ``busy`` and
+``ack`` low.
 
 Reset timing at the pins, with edge ``N`` the first ``clk`` edge that samples
 ``rst_n`` low and edge ``M`` the first that samples it high again:
