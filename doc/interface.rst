@@ -23,13 +23,19 @@ is granted at every edge accepts at every edge.
      - ``req_ready``
    * - core reset, per the reset timing table of the specification
      - low
-   * - a command is in progress, from the edge after the core captures it to
-       the edge after it ends
+   * - a command is in progress: after the fourth core edge that follows the
+       ring edge applying the accepted COMMAND write, or the fifth where the
+       request synchronizer resolves late, to the edge after the command ends
      - low
    * - skid buffer full
      - low
    * - otherwise
      - high
+
+With every skid buffer empty when the lanes close, ``req_ready`` stays low for
+``B + 29`` core cycles for a sweep or discard sweep, where ``B`` is the slowest
+bank's busy time, 33 for an entry write and 39 for an entry read. A wait for
+the skid buffers to empty adds its length.
 
 Feature lanes
 -------------
@@ -93,14 +99,15 @@ Requests that meet
        when it was accepted
    * - frames to other engines and frames to this engine
      - ring
-     - every frame leaves two edges after it entered, in the order of entry
+     - every frame is driven on ``ring_out`` from the edge after the one that
+       took it, in the order of entry
 
 Ring
 ----
 
 A frame transfers at a rising edge of ``ring_clk`` at which ``ring_in_valid``
-and ``ring_out_ready`` are high, and leaves on ``ring_out_data`` with
-``ring_out_valid`` high for one cycle, two edges later. A request frame whose
+and ``ring_out_ready`` are high, and is driven on ``ring_out_data`` with
+``ring_out_valid`` high for one cycle from the next edge. A request frame whose
 engine field equals ``ring_id`` leaves as its response. Register reads and
 writes take effect in frame order.
 

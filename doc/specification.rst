@@ -326,10 +326,11 @@ Requests of one lane are granted strictly in order.
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-The core has a phase register that is 0 in the first cycle after the core reset
-and toggles in every cycle. A cycle with phase 0 is even. A bank grants at most
-one request at each edge. A lookup head can be granted at any edge, an
-accumulate head only at the edge that ends an even cycle.
+The core has a phase register that is 0 in the cycle after edge ``M + 3`` of
+the reset timing table (section Clocks and resets) and toggles in every
+cycle. A cycle with phase 0 is even. A bank grants at most one request at each
+edge. A lookup head can be granted at any edge, an accumulate head only at the
+edge that ends an even cycle.
 
 Each bank arbiter keeps two round-robin pointers, one for even and one for odd
 cycles, both 0 after reset. In a cycle of parity ``x`` the candidates are the
@@ -550,11 +551,12 @@ data [31:0]. A frame transfers at a rising edge of ``ring_clk`` at which
 driven from a register and is low whenever the station is in reset.
 
 The station takes every transferred frame into its input register and drives
-it, or its response, on ``ring_out_data`` with ``ring_out_valid`` high one edge
-later, so every frame passes in two edges. A request frame whose engine field
-equals ``ring_id`` is turned into its response: the kind becomes the response
-kind, and the data becomes the register's content, for a write the content after
-the write. Every other frame passes unchanged. ``ring_out`` has no ready of its
+it, or its response, on ``ring_out_data`` with ``ring_out_valid`` high for one
+cycle from the next edge, in the order of entry. A request frame whose engine
+field equals ``ring_id`` is turned into its response: the kind becomes the
+response kind, and the data becomes the register's content, for a write the
+content after the write. A write takes effect at the edge that drives its
+response. Every other frame passes unchanged. ``ring_out`` has no ready of its
 own: every engine on one ring must share ``ring_clk`` and ``ring_rst_n``, so
 the next station leaves reset no later than this one.
 
@@ -607,7 +609,8 @@ Addresses not listed read as zero and ignore writes.
    * - 0x010 to 0x016
      - WDATA0 to WDATA6
      - read, write
-     - entry words for an entry write
+     - entry words for an entry write. WDATA6 keeps all 32 bits, and an entry
+       write stores its bit 0 as the flag.
    * - 0x018 to 0x01E
      - RDATA0 to RDATA6
      - read
@@ -632,7 +635,9 @@ any time; a write during a command changes the register and not the held set.
 STATUS.done is set, and busy cleared, when the command's acknowledge is seen.
 STATUS.aborted is set, and busy cleared, when the core is seen in reset while
 the request is high. If both are seen at one edge, done wins, since the
-returned words were written before the acknowledge rose.
+returned words were written before the acknowledge rose. The acknowledge of a
+command that a ring reset orphaned changes no ring register: STATUS.done stays
+clear and RDATA0 to RDATA6 keep their values.
 
 Clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~
